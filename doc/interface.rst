@@ -1,0 +1,357 @@
+..
+   ==========================================================================
+   interface.rst : ports, streams, registers and resets of snipefly
+   ==========================================================================
+
+==============================
+Snipefly-TDEC block interface
+==============================
+
+1. Ports
+========
+
+The block ``snipefly`` has one parameter, ``GROUPS`` (G, 2 to 4, default 4),
+and the ports listed below. Every data port is sampled or driven on the
+rising edge of its clock.
+
+=================  =====  ======  ========  ===========================================
+Port               Dir    Width   Clock     Function
+=================  =====  ======  ========  ===========================================
+``clk``            in     1                 core clock, 130 MHz
+``rst_n``          in     1                 core reset, active low
+``reg_clk``        in     1                 register-port clock, 50 MHz
+``reg_rst_n``      in     1                 register-port reset, active low
+``afe_valid``      in     1       clk       AFE beat valid
+``afe_sop``        in     1       clk       beat is a scan header
+``afe_data``       in     64      clk       header fields or four samples
+``afe_ready``      out    1       clk       block accepts a beat
+``ft_in_valid``    in     1       clk       pass-through valid, south
+``ft_in_data``     in     96      clk       pass-through data, south
+``ft_out_valid``   out    1       clk       pass-through valid, north
+``ft_out_data``    out    96      clk       pass-through data, north
+``dlt_valid``      out    1       clk       delta word valid
+``dlt_last``       out    1       clk       last word of a scan
+``dlt_data``       out    64      clk       four signed 16-bit deltas
+``dlt_ready``      in     1       clk       MCU accepts a delta word
+``rp_req``         in     1       reg_clk   register request
+``rp_we``          in     1       reg_clk   request is a write
+``rp_addr``        in     10      reg_clk   register word address
+``rp_wdata``       in     32      reg_clk   write data
+``rp_ack``         out    1       reg_clk   register acknowledge
+``rp_rdata``       out    32      reg_clk   read data, valid with ``rp_ack``
+``rp_irq``         out    1       reg_clk   interrupt, level
+``test_mode``      in     1                 test mode, bypasses reset synchronizers
+``scan_en``        in     1                 scan shift enable
+``scan_in``        in     8                 scan chain inputs
+``scan_out``       out    8                 scan chain outputs
+=================  =====  ======  ========  ===========================================
+
+Scan chains 0 to 6 hold the ``clk`` registers and chain 7 the ``reg_clk``
+registers. The chains are stitched after placement. In the RTL ``scan_in``
+is unread and ``scan_out`` is driven low.
+
+In functional operation ``test_mode`` and ``scan_en`` are held low.
+
+2. Streams
+==========
+
+2.1 Handshake
+-------------
+
+The AFE stream and the delta stream are valid/ready streams. A beat is
+transferred on a rising ``clk`` edge where valid and ready are both high.
+A source holds its beat until it is transferred.
+
+``afe_ready`` is high whenever the ``clk`` domain is out of reset, so the AFE
+is never stalled. Beats that the block cannot use are accepted and dropped as
+section 4 states.
+
+2.2 AFE scan
+------------
+
+One AFE scan is one header beat followed by 480 sample beats.
+
+The header beat has ``afe_sop`` high and carries the fields below. All other
+bits are ignored.
+
+===============  ======================================
+Bits             Field
+===============  ======================================
+``[3:0]``        set index s (coefficient set)
+``[11:8]``       order index o (step-order table)
+===============  ======================================
+
+Sample beat n (0 to 479, ``afe_sop`` low) holds transmit step t = n / 10 and
+beat b = n mod 10 of that step. Lane k (bits ``16k+15`` to ``16k``, k = 0 to
+3) is the signed 16-bit sample of receive line r = 4b + k at step t.
+
+2.3 Delta stream
+----------------
+
+Each decoded scan leaves as 480 delta words, receive line by receive line
+(r = 0 to 39), with the 12 words of a line in transmit order (w = 0 to 11).
+Lane k of word w is the signed 16-bit delta of output i = 4w + k.
+``dlt_last`` is high on the last word of a scan (r = 39, w = 11) and low on
+every other word.
+
+Scans are delivered in the order in which they were completed. When
+``dlt_ready`` is low the decode pauses, and no result is lost.
+
+2.4 Pass-through
+----------------
+
+``ft_out_valid`` and ``ft_out_data`` equal ``ft_in_valid`` and
+``ft_in_data`` delayed by exactly two ``clk`` cycles. There is no
+handshake. While the ``clk`` domain is in reset ``ft_out_valid`` is low.
+
+3. Decode
+=========
+
+3.1 Arithmetic
+--------------
+
+A scan with set s and order o is decoded line by line. For receive line r,
+the measurement vector is gathered through the step-order table:
+
+    m[j] = x(t = ORDER[o][j], r),   j = 0 to 47
+
+where x(t, r) is the sample of line r at step t. An entry of 48 to 63 gives
+m[j] = 0. Each output i (0 to 47) is
+
+    acc[i] = sum over j of C[s][i][j] * m[j]          (exact, 40-bit)
+
+    y[i] = sat16((acc[i] + h) >>> SHIFT[s])
+
+with h = 2^(SHIFT[s]-1) for SHIFT[s] > 0 and h = 0 otherwise. The right
+shift is arithmetic, so a tie rounds up (towards plus infinity). ``sat16``
+limits to -32,768 and +32,767.
+
+3.2 Step-order table
+--------------------
+
+Entry j of order table o is the step at which pattern j was driven. If
+firmware drives pattern p(t) at step t, it writes ORDER[o][p(t)] = t, which
+is the inverse of its drive sequence. The table is therefore a gather index:
+tap j of the array reads the sample of step ORDER[o][j].
+
+3.3 Baseline and delta
+----------------------
+
+Each output i of line r has a signed 16-bit baseline b in the baseline bank,
+at word r * 12 + i / 4, lane i mod 4. The delta unit forms
+
+    d = y - b                         (17-bit, signed)
+
+    delta = sat16(d)                  (the value sent)
+
+If ``CTRL.UPDATE`` is 1 and \|d\| < ``THRESH.LEVEL``, with \|d\| taken as an
+unsigned 16-bit value, the baseline is written back as
+
+    b' = b + (d >>> k)
+
+where k is ``THRESH.SHIFT`` limited to the range 2 to 6. b' lies between b
+and y, so it cannot overflow. With ``THRESH.LEVEL`` at 0 no baseline is
+ever changed.
+
+3.4 Throughput and latency
+--------------------------
+
+The array consumes 8 G coefficients a cycle. A scan takes 11,520 / G array
+cycles (2,880 at G = 4). The last delta word of a scan leaves within
+11,520 / G + 220 cycles of its last sample beat, with ``dlt_ready`` high and
+no register access to a coefficient bank during that time.
+
+The loader fetches the first line of the next queued scan while the last line
+of the current scan is decoded, so the array runs without a gap from scan to
+scan. Scans are decoded without loss when they start at least
+11,520 / G cycles apart (header to header), with ``dlt_ready`` high. Each
+register access to a coefficient bank during a scan adds one cycle to it.
+
+4. Scan acceptance
+==================
+
+The block has two raw banks. A bank is free, being written, full (queued for
+decode) or being decoded, and is freed after the loader's last read of it.
+
+A header is handled as the table below states, checked from the top. The
+handling covers the header and every sample beat up to the next header.
+
+=====================================  =========================================================
+Condition at the header                Result
+=====================================  =========================================================
+``CTRL.ENABLE`` is 0                   header and samples dropped, nothing counted
+s >= MAX_SETS or o >= 8                scan dropped, ``STATUS.BAD_HEADER`` set, ``BAD_HEADER_COUNT`` + 1
+no raw bank free                       scan dropped, ``STATUS.OVERRUN`` set, ``OVERRUN_COUNT`` + 1
+otherwise                              scan written into the free bank with the lower number
+=====================================  =========================================================
+
+A header that arrives before the current scan's 480th sample cuts that scan
+short. The partial scan is discarded, its bank is freed, ``STATUS.TRUNCATED``
+is set and ``TRUNC_COUNT`` is incremented. The new header is then handled as
+above.
+
+A sample beat that belongs to no scan (before the first header, or after the
+480th sample of a scan) is dropped and sets ``STATUS.STRAY``, except while
+``CTRL.ENABLE`` is 0.
+
+A scan is complete with its 480th sample, and is then queued for decode with
+its set and order index. ``ENABLE`` is read at the header only.
+
+MAX_SETS is 7 at G = 4, 5 at G = 3 and 3 at G = 2.
+
+5. Register port
+================
+
+5.1 Handshake
+-------------
+
+The port is a four-phase handshake on ``reg_clk``. The MCU raises
+``rp_req`` with ``rp_we``, ``rp_addr`` and ``rp_wdata`` stable. The block
+performs the access and raises ``rp_ack``; for a read ``rp_rdata`` is valid
+while ``rp_ack`` is high. The MCU then drops ``rp_req``, and the block drops
+``rp_ack``. The request fields must not change while ``rp_req`` or
+``rp_ack`` is high.
+
+An access is taken only on a new rise of ``rp_req``: after a reset of either
+domain, a request that is already high is acknowledged without an access,
+with ``rp_rdata`` at 0, and the next access sets ``STATUS.PORT_ABORT``.
+While the ``clk`` domain is in reset, a new request waits and is performed
+once it is out of reset.
+
+5.2 Register map
+----------------
+
+Addresses are 10-bit word addresses. An address not listed reads 0 and
+ignores writes. Bits not listed read 0.
+
+===========  ====================  ======  ==========================================================
+Address      Name                  Access  Contents
+===========  ====================  ======  ==========================================================
+0x000        ``ID``                RO      [31:16] 0x5F1D, [11:8] MAX_SETS, [3:0] GROUPS
+0x001        ``CTRL``              RW      [0] ENABLE, [1] UPDATE
+0x002        ``THRESH``            RW      [15:0] LEVEL, [18:16] SHIFT
+0x003        ``STATUS``            W1C/RO  sticky: [0] OVERRUN, [1] BAD_HEADER, [2] TRUNCATED,
+                                           [3] STRAY, [4] REJECTED, [5] PORT_ABORT;
+                                           state: [8] DECODING, [9] RAW0_BUSY, [10] RAW1_BUSY
+0x004        ``IRQ_ENABLE``        RW      [5:0], one bit for each sticky bit of STATUS
+0x005        ``SCAN_COUNT``        RC      scans decoded
+0x006        ``OVERRUN_COUNT``     RC      scans dropped for want of a raw bank
+0x007        ``BAD_HEADER_COUNT``  RC      scans dropped for a bad index
+0x008        ``TRUNC_COUNT``       RC      scans cut short
+0x009        ``COEF_BUSY``         RC      cycles with every coefficient bank read
+0x00A        ``COEF_SPAN``         RC      cycles from each scan's first to last coefficient read
+0x010-0x017  ``SET_SHIFT[s]``      RW      [4:0] output shift of set s
+0x020        ``COEF_ADDR``         RW      [11:9] bank, [8:0] word
+0x021        ``COEF_DATA_LO``      RW      coefficient window, bits 31:0
+0x022        ``COEF_DATA_HI``      RW      coefficient window, bits 63:32
+0x024        ``BASE_ADDR``         RW      [8:0] word
+0x025        ``BASE_DATA_LO``      RW      baseline window, bits 31:0
+0x026        ``BASE_DATA_HI``      RW      baseline window, bits 63:32
+0x200-0x3FF  ``ORDER[o][j]``       RW      [5:0] at 0x200 + 64 o + j, for j < 48
+===========  ====================  ======  ==========================================================
+
+Every register resets to 0. RO registers ignore writes. An RC counter is 32
+bits wide, wraps, and is cleared by a write of any value. A write to either
+``COEF_BUSY`` or ``COEF_SPAN`` clears both. Writing 1 to a sticky bit of
+``STATUS`` clears it; a bit that is set in the same cycle stays set.
+``rp_irq`` is high while any sticky bit of ``STATUS`` is set with its bit of
+``IRQ_ENABLE``. Entries j = 48 to 63 of each order table read 0 and ignore
+writes.
+
+``COEF_BUSY`` counts the cycles in which all 2G coefficient banks are read
+for the decode. ``COEF_SPAN`` counts, for each scan, the cycles from its
+first coefficient read to its last, both included. Both add over scans.
+
+5.3 Windows
+-----------
+
+A coefficient bank word holds four coefficients. Lane k (bits ``16k+15`` to
+``16k``) of word a in bank q holds C[s][i][j] with
+
+    g = q / 2,   s = a / W,   p = (a mod W) / 6,   c = a mod 6
+
+    i = p G + g,   j = 8 c + 4 (q mod 2) + k
+
+where W = 288 / G words of each bank belong to one set. Words from
+MAX_SETS x W up belong to no set.
+
+The baseline bank holds the baselines of section 3.3. The raw banks cannot be
+reached from the port.
+
+A window is used as follows for both the coefficient and the baseline window.
+
+=====================  ===============================================================
+Access                 Effect
+=====================  ===============================================================
+write ``DATA_LO``      stages bits 31:0
+write ``DATA_HI``      writes {``DATA_HI``, staged bits} to the word at ``ADDR``, then
+                       ``ADDR`` word + 1
+read ``DATA_LO``       reads the word at ``ADDR``, returns bits 31:0 and stages bits 63:32
+read ``DATA_HI``       returns the staged bits 63:32, then ``ADDR`` word + 1
+=====================  ===============================================================
+
+The word field wraps from 511 to 0, and the bank field of ``COEF_ADDR`` does
+not change. A coefficient bank number of 2G or more drops writes and reads 0.
+
+5.4 Requests that meet one resource
+-----------------------------------
+
+A set is in use from the acceptance of a header that names it until its scan
+is discarded or the last output of its decode has been shifted. An order table
+is in use over the same time for the scans that name it. The outcomes below
+apply wherever a register access and the decode meet.
+
+========================================================  ========================================================
+Case                                                      Outcome
+========================================================  ========================================================
+write to a coefficient word of a set in use               not performed, ``STATUS.REJECTED`` set, acknowledged
+write to ``SET_SHIFT[s]`` of a set in use                 not performed, ``STATUS.REJECTED`` set, acknowledged
+write to an entry of an order table in use                not performed, ``STATUS.REJECTED`` set, acknowledged
+other coefficient bank access during a decode             performed; the array pauses one cycle for it
+read of a table or set shift in use                       performed, returns the value in use
+baseline access during the delta unit's updates           performed between two word updates; if it meets an
+                                                          update of the same word, the order of the two is free
+AFE header while both raw banks are busy                  scan dropped as an overrun (section 4)
+header with a bad set or order index                      scan dropped as a bad header (section 4)
+scan cut short by a new header                            partial scan discarded as truncated (section 4)
+========================================================  ========================================================
+
+Every register access is acknowledged within 40 ``reg_clk`` cycles while
+both domains are out of reset.
+
+6. Resets
+=========
+
+Each clock domain has its own reset, asserted asynchronously and released
+through a two-stage synchronizer in its domain. ``test_mode`` bypasses the
+synchronizers.
+
+The register-port crossing (request and acknowledge toggles, their
+synchronizers, the held request and the held read data) is cleared only while
+both resets are low together. A reset of one domain alone leaves it as it
+is, and each side learns of the other side's reset through a synchronizer, so
+neither reset can clear a register in the other domain or produce a strobe
+there.
+
+==========================  ====================================================================
+Reset                       Effect
+==========================  ====================================================================
+``rst_n`` alone             ``clk`` logic reset: raw banks freed, queued and decoding scans lost,
+                            registers and counters cleared, ``afe_ready``, ``dlt_valid`` and
+                            ``ft_out_valid`` low. A register request in flight is acknowledged
+                            without confirmation and sets ``STATUS.PORT_ABORT`` with the next
+                            access; it was performed at most once. Baseline and coefficient
+                            bank contents are kept.
+``reg_rst_n`` alone         port handshake reset, ``rp_ack`` and ``rp_irq`` low. The ``clk``
+                            domain goes on; a request already passed to it is performed once,
+                            and its acknowledge is discarded.
+both                        all of the above, and the crossing cleared
+==========================  ====================================================================
+
+Each reset must stay low for at least 4 ``reg_clk`` periods (80 ns) with both
+clocks running, so that the other domain's synchronizer sees it. At power-up
+both resets are asserted together. No port accepts a transfer while the logic
+behind it is in reset. A request that rises in the first ``reg_clk`` cycle
+after ``reg_rst_n`` ends is performed. One that rises while ``rst_n`` is low,
+or just after it ends, waits until the synchronized level shows the ``clk``
+domain out of reset, which takes at most 4 ``reg_clk`` cycles.
