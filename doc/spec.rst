@@ -1,0 +1,353 @@
+..
+   ==========================================================================
+   spec.rst : Snipefly-TDEC block specification
+   ==========================================================================
+
+=================================
+Snipefly-TDEC block specification
+=================================
+
+1. Design
+=========
+
+Snipefly-TDEC decodes one mutual-capacitance scan of a foldable touch panel.
+The analog front end (AFE) drives up to 48 transmit lines with phase-coded or
+partial-drive patterns and samples up to 40 receive lines. For each receive
+line r the block forms
+
+    x_r = C_s m_r
+
+where m_r holds the line's 48 samples gathered in the scan's step order and
+C_s is the 48 x 48 least-squares inverse of pattern set s, precomputed by
+firmware and held in signed 16-bit fixed point. The results are rounded,
+shifted and saturated to 16 bits, compared with a per-node baseline, and sent
+to the MCU as deltas. The baseline tracks slow drift below a programmed
+threshold.
+
+The block is one flat level, ``snipefly``, on IHP SG13G2. It is closed at
+130 MHz at the slow corner (1.08 V, 125 C). The size parameter ``GROUPS``
+(G) is the number of output groups; it is 4, and 2 to 4 are accepted. At
+G = 4 the block holds eleven 512 x 64 single-port SRAMs
+(RM_IHPSG13_1P_512x64_c2_bm_bist).
+
+The ports, streams, registers, conflict rules and resets are specified in the
+Snipefly-TDEC block interface. This document gives the structure, the clocks,
+the floorplan and the budgets derived from them.
+
+2. Structure
+============
+
+2.1 Units
+---------
+
+The block is built from the units below, one module each.
+
+==============================  =======================  ==========================================================
+Unit                            Module                   Function
+==============================  =======================  ==========================================================
+Raw-frame writer                ``sf_raw_writer``        AFE stream into raw banks 0 and 1, ping-pong by scan
+Coefficient store               ``sf_coef_store``        2G banks of four coefficients a word, port window
+Measurement buffer              ``sf_meas_buffer``       ping-pong 2 x 48 x 16-bit flop buffer and its loader
+Crossbar                        ``sf_crossbar``          8 taps a cycle gathered by the step-order table
+Multiply-reduce group (x G)     ``sf_mac_group``         8 signed 16 x 16 multipliers, adder tree, 40-bit accumulator
+Baseline and delta              ``sf_delta``             baseline subtract and update, delta queue
+Sequencer                       ``sf_sequencer``         scan queue, line and pass loops, throughput counters
+Registers                       ``sf_regs``              register file, step-order tables, status
+Register port                   ``sf_reg_port``          ``reg_clk`` handshake and the crossing to ``clk``
+Feed-through                    ``sf_feedthrough``       97 bits, two ``clk`` stages
+Wrappers                        ``sf_sram``,             SRAM with its read-data register, clock gate,
+                                ``sf_clock_gate``,       synchronizers
+                                ``sf_sync``
+==============================  =======================  ==========================================================
+
+2.2 Array schedule
+------------------
+
+Each array cycle multiplies 8 taps by 8 G coefficients. Group g computes
+outputs i = p G + g in passes p = 0 to 48 / G - 1, and each pass takes six
+cycles (c = 0 to 5) over taps j = 8c to 8c + 7. At G = 4 the four groups
+complete one 64-bit delta word every six cycles, a receive line takes 72
+cycles and a scan takes
+
+    48 x 40 x 48 / (8 G) = 11,520 / G cycles      (2,880 at G = 4)
+
+Group g reads coefficient banks 2g and 2g + 1, which hold taps 8c to 8c + 3
+and 8c + 4 to 8c + 7 of the group's output. One set fills W = 288 / G words
+of each bank, so a 512-word bank holds MAX_SETS sets as the table below shows.
+
+=====  =========  ================  ==========
+G      W (words)  Decode (cycles)   MAX_SETS
+=====  =========  ================  ==========
+4      72         2,880             7
+3      96         3,840             5
+2      144        5,760             3
+=====  =========  ================  ==========
+
+2.3 Decode pipeline
+-------------------
+
+The decode pipeline is listed below. Three latencies are fixed by the
+architecture and are marked.
+
+=========  ===========================================================================
+Cycle      Work
+=========  ===========================================================================
+C0         sequencer registers the coefficient word address of every bank and the tap indices
+C1         SRAM read; read data is captured in flops beside the macro
+C2         coefficients move to the group's operand register; taps gathered and broadcast
+           to every group's tap register (fixed: one cycle)
+C3, C4     multiply, products kept in carry-save form
+C5         reduce eight products to one sum
+C6         40-bit accumulate (fixed: one cycle)
+C7         round half up, shift by the set's shift, saturate to 16 bits
+C8 to C10  baseline subtract, threshold compare, baseline write-back, delta queue
+=========  ===========================================================================
+
+The loader fills the idle half of the measurement buffer with 48 raw-bank
+reads during the 72 cycles of the line before, and fetches the first line of
+the next queued scan during the last line of the current one. The array
+therefore runs from scan to scan without a gap. The sequencer starts a pass
+only while the delta queue has room for every word in flight, so
+backpressure on ``dlt_ready`` pauses the issue and never a pipeline stage.
+
+2.4 Memories
+------------
+
+All eleven SRAMs are instantiated through ``sf_sram`` with ``A_DLY`` tied to
+1 and the BIST inputs tied off. Their use is given below.
+
+=====================  ==============  ===========================================================
+Instance               Use             Access
+=====================  ==============  ===========================================================
+``u_raw0``, ``u_raw1``  raw frames      AFE writes one bank while the loader reads the other
+``gen_coef[k].u_coef`` coefficients    read every array cycle, written through the port window
+(k = 0 to 2G - 1)
+``u_base``             baselines       read and written once each every six cycles
+=====================  ==============  ===========================================================
+
+3. Clocks, resets and modes
+===========================
+
+3.1 Clocks
+----------
+
+The two clocks are asynchronous. The register file, the tables and all SRAM
+traffic are in the ``clk`` domain. The ``reg_clk`` domain holds only the port
+handshake and its held request. Their constraints are listed below.
+
+===========  ========  ==========  ===========  ===============  ==============
+Clock        Port      Functional  Scan shift   Setup uncert.    Hold uncert.
+===========  ========  ==========  ===========  ===============  ==============
+``clk``      ``clk``   7.692 ns    40 ns        0.231 ns         0.05 ns
+``reg_clk``  ``reg_clk`` 20 ns     40 ns        0.6 ns           0.05 ns
+===========  ========  ==========  ===========  ===============  ==============
+
+In scan shift the setup uncertainty of both clocks is 1.2 ns (3% of 40 ns).
+Timing is checked with 5% derates, early and late, on cells and nets.
+
+3.2 Crossings
+-------------
+
+Requests cross from ``reg_clk`` to ``clk`` by a toggle and a two-stage
+synchronizer, with the request fields held stable from before the toggle
+until the acknowledge. The acknowledge toggle and the held read data return
+the same way. ``rp_irq`` and the level that tells the port the ``clk``
+domain is out of reset cross by two-stage synchronizers. Every crossing is
+bounded by ``set_max_delay -ignore_clock_latency`` of one core period
+(7.692 ns) and has no hold check.
+
+3.3 Resets
+----------
+
+Each domain has its own reset, asserted asynchronously and released by a
+two-stage synchronizer in its domain. The crossing registers are cleared only
+while both resets are low, so a reset of one domain never clears a register
+of the other domain and can never raise a strobe there. The port learns of a
+``clk`` reset through a synchronizer and ends a pending handshake without an
+access. The behaviour of each reset and the minimum length of 80 ns are
+given in the block interface, section 6.
+
+3.4 Modes
+---------
+
+There are two modes. In ``func`` the block runs at the clocks above with
+``test_mode`` and ``scan_en`` low. In ``shift`` both clocks run at 25 MHz,
+``test_mode`` and ``scan_en`` are high, and the chains are shifted. Every
+register is a scan flop. Eight chains are stitched after placement: seven for
+``clk`` and one for ``reg_clk``. No chain ends on a synchronizer's first
+stage.
+
+Clock gates are ``sg13g2_slgcp_1`` cells behind ``sf_clock_gate``, one for
+each output group and one for the measurement buffer and crossbar. Their test
+input is ``scan_en``, so they pass the clock in shift.
+
+4. Floorplan
+============
+
+4.1 Outline
+-----------
+
+The outline follows from the planned area at 56% utilization, with a width
+to height ratio of 1.1. The estimate is derived below and is corrected from
+the measured cell area at each synthesis before RTL freeze.
+
+==============================  ====================================
+Item                            Value
+==============================  ====================================
+Standard cells (estimate)       1.90 mm2
+SRAMs                           11 x 0.1501 = 1.65 mm2
+Placed area                     3.55 mm2
+Core at 56%                     6.35 mm2
+Core, W x H at 1.1 : 1          2,643 x 2,403 um
+Die                             core plus the core margin on each side
+Outline limit                   7 mm2
+==============================  ====================================
+
+4.2 Macro placement
+-------------------
+
+The SRAMs stand in two columns against the west and east core edges and
+leave a spine about 1,000 um wide in the middle. Every SRAM pin is on the
+macro's bottom edge. Coefficient banks face each other in pairs across a pin
+channel of 50 to 80 um (the lower bank mirrored about the x axis, the upper
+one unrotated), and the group that reads the pair sits at the channel's
+mouth in the spine. The raw banks stand at the south ends of the columns,
+beside the raw writer, and the baseline bank at the north end of the west
+column, beside the delta unit.
+
+.. code-block:: text
+
+                  north: dlt_*, ft_out_*
+     +------------+----------------------+------------+
+     | u_base     |  delta unit  ft st.2 |            |
+     | coef 3     | group 1      group 3 | coef 7     |
+     | == chan == |                      | == chan == |
+     | coef 2     |  buffer + crossbar   | coef 6     |
+     | coef 1     |     sequencer        | coef 5     |
+     | == chan == | group 0      group 2 | == chan == |
+     | coef 0     |                      | coef 4     |
+     | u_raw0     |  raw writer  ft st.1 | u_raw1     |
+     +------------+----------------------+------------+
+     west: rp_*   south: afe_*, ft_in_*  east: scan_*
+
+The SRAMs block Metal1 to Metal4 and Metal5 runs horizontally, so no signal
+can cross a macro north to south. Everything that runs from south to north
+uses the spine, and the feed-through takes a corridor along its east side.
+The first feed-through stage is placed within 300 um of the south edge and
+the second within 300 um of the north edge.
+
+4.3 Power grid
+--------------
+
+The grid has Metal1 rails, horizontal Metal5 straps and vertical TopMetal1
+straps, which are the block's supply pins. Over each SRAM, Metal5 straps
+cross its Metal4 supply pins (``VDD!``, ``VDDARRAY!``, ``VSS!``). The strap
+pitch over the macros leaves at least 70% of the Metal5 tracks for signals,
+because the buses have no other layer there. TopMetal2 is kept for the chip.
+Static IR drop must stay within 3% on each rail, and currents within the
+technology's DC electromigration limits.
+
+5. Timing budgets
+=================
+
+5.1 SRAM read
+-------------
+
+The SRAM read binds the core clock. At the slow corner the clock-to-output
+time is 6.4 to 6.6 ns, so the capture flop stands beside the ``A_DOUT``
+pins with nothing in between. The budget is derived below.
+
+==================================  ===========
+Item                                ns
+==================================  ===========
+Period                              7.692
+Setup uncertainty                   -0.231
+Read, 6.48 ns with 5% derate        -6.804
+Scan flop setup                     -0.32
+Left for wire and skew              0.337
+==================================  ===========
+
+The SRAM inputs need 0.85 to 1.05 ns of hold at the slow corner, about
+0.5 ns more than a flop's clock-to-output gives. Each SRAM clock pin is
+therefore clocked 0.3 to 0.6 ns ahead of its capture flops. The address path
+has about 5 ns to spare and pays for the advance.
+
+5.2 Other paths
+---------------
+
+The remaining budgets at the slow corner are listed below.
+
+=====================================================  ==========================================
+Path                                                   Budget
+=====================================================  ==========================================
+Capture flop to group operand register (to 1.2 mm)     one cycle
+Buffer through crossbar to all groups                  one cycle, mux about 2 ns, wire to 0.8 mm
+Feed-through input to stage 1                          7.692 - 0.231 - 3.1 - setup, about 4.05 ns
+Stage 1 to stage 2 (about 1.9 mm)                      one cycle
+Stage 2 to output                                      7.692 - 0.231 - 3.9 - clock to output, about 3.0 ns
+=====================================================  ==========================================
+
+Placed timing, with scan flops, clock gates, derates and uncertainty, must be
+within 5% of the period (0.385 ns) before routing is started.
+
+6. Throughput and latency
+=========================
+
+6.1 Drain
+---------
+
+The last delta word of a scan must leave within 11,520 / G + 220 cycles of
+the scan's last sample beat. The drain is made up as below, at G = 4 with an
+idle array.
+
+==================================================  ================
+Step                                                Cycles
+==================================================  ================
+Load line 0 into the buffer (48 reads, 2 latency)   about 52
+Decode                                              2,880
+Pipeline C0 to C10 and the delta queue              about 14
+Total                                               about 2,946
+Limit                                               3,100
+==================================================  ================
+
+6.2 Lossless scan period
+------------------------
+
+A raw bank is freed after the loader's last read of it, during the last line
+of its scan. With the next scan's first line fetched during that line, scans
+are decoded back to back, and scans that start at least 11,520 / G cycles
+apart (header to header) are decoded without loss with ``dlt_ready`` high.
+Each register access to a coefficient bank during a scan adds one cycle.
+
+6.3 Coefficient bandwidth
+-------------------------
+
+The array reads every coefficient bank on every cycle of a decode, except a
+cycle given to a register access. The block counts these cycles
+(``COEF_BUSY``) against the cycles from each scan's first to last coefficient
+read (``COEF_SPAN``). The sustained workload must show at least 95%.
+
+7. Verification
+===============
+
+The reference model is validated before it judges the RTL. It must recover a
+synthetic panel, chosen and committed before the model was run, from every
+stored set and every step order, to within one LSB. Only then does it write
+the testbench's inputs and expected outputs. The testbench is written from
+this specification and the block interface, not from the RTL.
+
+The figures that the sign-off command judges are printed by the testbench as
+listed below.
+
+===============================  ====================  =============================================
+Figure                           Run                   Goal
+===============================  ====================  =============================================
+``groups``                       every run             G, read from the ``ID`` register
+``drain_cycles``                 workload              drain - 11,520 / G at most 220
+``coef_busy_pct``                workload              at least 95
+``panel_err_lsb``                panel                 at most 1
+===============================  ====================  =============================================
+
+The sustained workload sends one sample beat every six cycles (a scan every
+2,886 cycles) with ``dlt_ready`` high and the baseline update on, and gives
+the activity for power.
