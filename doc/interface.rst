@@ -292,6 +292,8 @@ read ``DATA_HI``       returns the staged bits 63:32, then ``ADDR`` word + 1
 
 The word field wraps from 511 to 0, and the bank field of ``COEF_ADDR`` does
 not change. A coefficient bank number of 2G or more drops writes and reads 0.
+The word field steps after a ``DATA_HI`` access even where the write was
+rejected or dropped, so firmware that streams a set keeps its place.
 
 5.4 Requests that meet one resource
 -----------------------------------
@@ -315,6 +317,12 @@ AFE header while both raw banks are busy                  scan dropped as an ove
 header with a bad set or order index                      scan dropped as a bad header (section 4)
 scan cut short by a new header                            partial scan discarded as truncated (section 4)
 ========================================================  ========================================================
+
+A register write and a header that meet in the same cycle are ordered as
+follows. A write to a set, table or shift that is checked in the cycle before
+the header naming it is accepted is performed, and the header is then taken
+with the new value. A raw bank that is freed in the cycle in which a header
+arrives is not yet free for that header, which counts as an overrun.
 
 Every register access is acknowledged within 40 ``reg_clk`` cycles while
 both domains are out of reset.
@@ -354,4 +362,7 @@ both resets are asserted together. No port accepts a transfer while the logic
 behind it is in reset. A request that rises in the first ``reg_clk`` cycle
 after ``reg_rst_n`` ends is performed. One that rises while ``rst_n`` is low,
 or just after it ends, waits until the synchronized level shows the ``clk``
-domain out of reset, which takes at most 4 ``reg_clk`` cycles.
+domain out of reset, which takes at most 4 ``reg_clk`` cycles. The port sees
+the fall of ``rst_n`` through the same synchronizer, so a request that rises
+within 3 ``reg_clk`` cycles after ``rst_n`` falls can be passed on and is then
+acknowledged as aborted, without an access.
