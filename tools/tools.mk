@@ -1,0 +1,80 @@
+# ==========================================================================
+#  tools.mk : synthesis and layout tool commands
+# ==========================================================================
+
+ifndef TOOLS_MK
+TOOLS_MK := 1
+
+PROJECT_DIR ?= $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+FLOW_BUILD  ?= $(PROJECT_DIR)/build/flow
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
+RTL_FILES   ?= $(sort $(wildcard $(PROJECT_DIR)/rtl/*.v $(PROJECT_DIR)/rtl/*.sv))
+
+SRAM_VIEW   = RM_IHPSG13_1P_512x64_c2_bm_bist
+SRAM_LIB_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
+SYNTH_DIR   = $(FLOW_BUILD)/synth
+SYNTH_NETLIST = $(SYNTH_DIR)/snipefly.v
+SYNTH_SDC   = $(PROJECT_DIR)/constraints/func.sdc
+
+# --------------------------------------------------------------------------
+#  Layout tool
+# --------------------------------------------------------------------------
+
+# The flow runs laypnr in place of openroad, with OpenROAD's scripts.
+PNR_EXE  = /usr/local/bin/laypnr
+PNR_RUN  = $(PNR_EXE) -exit -threads 8
+
+# --------------------------------------------------------------------------
+#  Synthesis
+# --------------------------------------------------------------------------
+
+$(SYNTH_NETLIST): $(RTL_FILES) $(SYNTH_SDC) $(PROJECT_DIR)/tools/synth.tcl
+	mkdir -p $(SYNTH_DIR)
+	cd $(PROJECT_DIR) && PLATFORM_DIR=$(PLATFORM_DIR) \
+	    gatesyn tools/synth.tcl $(SYNTH_DIR) $(SYNTH_SDC) $(RTL_FILES) > $(SYNTH_DIR)/synth.log 2>&1 \
+	    || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
+	grep -E 'FLOW-040|PROOF-001' $(SYNTH_DIR)/synth.log
+
+# Reference of the RTL for the equivalence proof, beside the stages that
+# synth.tcl writes.
+$(SYNTH_DIR)/reference.v: $(RTL_FILES)
+	mkdir -p $(SYNTH_DIR)
+	gatesyn ref --top snipefly -G GROUPS=4 \
+	    --lib $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+	    --lib $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(SRAM_VIEW)_slow_1p08V_125C.lib \
+	    --findings $(SYNTH_DIR)/reference.findings -o $@ $(RTL_FILES)
+
+.PHONY: synth-reference
+synth-reference: $(SYNTH_DIR)/reference.v
+
+# --------------------------------------------------------------------------
+#  Equivalence of the synthesized netlist
+# --------------------------------------------------------------------------
+
+# eqcheck refuses inputs in its working folder and paths through links, so
+# it runs in the real folder with copies one level below.
+EQUIV_DIR = $(FLOW_BUILD)/equiv
+
+.PHONY: equiv-synth
+equiv-synth: $(SYNTH_NETLIST) $(SYNTH_DIR)/reference.v
+	rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in
+	cp -r $(SYNTH_DIR)/reference.v $(SYNTH_DIR)/reference.v.boxes $(SYNTH_NETLIST) $(SYNTH_DIR)/stages \
+	    $(EQUIV_DIR)/in/
+	printf '%s\n' \
+	    "input_paths:" "  - ['in/reference.v', 'in/reference.v.boxes']" "  - ['in/snipefly.v', 'in/reference.v.boxes']" \
+	    "verilog_design1_top: snipefly" \
+	    "verilog_design2_top: snipefly" \
+	    "liberty_files: ['$(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib', '$(SRAM_LIB_DIR)/$(SRAM_VIEW)_slow_1p08V_125C.lib']" \
+	    "mode: replace" \
+	    "golden_x: free" \
+	    "coarse_cells: true" \
+	    "clock: [clk, reg_clk]" \
+	    "control_rule: off" \
+	    "hints: ['in/stages']" \
+	    "threads: 8" \
+	    "budget_wall_s: 1800" \
+	    "report_json: report.json" \
+	    "log_file: eqcheck.log" > $(EQUIV_DIR)/job.yaml
+	cd $$(realpath $(EQUIV_DIR)) && eqcheck --config job.yaml
+
+endif
