@@ -1,0 +1,53 @@
+{
+  "top": "snipefly",
+  "files": [
+    "rtl/sf_sync.v",
+    "rtl/sf_reset_sync.v",
+    "rtl/sf_clock_gate.v",
+    "rtl/sf_sram.v",
+    "rtl/sf_feedthrough.v",
+    "rtl/sf_reg_port.v",
+    "rtl/sf_regs.v",
+    "rtl/sf_raw_writer.v",
+    "rtl/sf_coef_store.v",
+    "rtl/sf_meas_buffer.v",
+    "rtl/sf_crossbar.v",
+    "rtl/sf_mac_group.v",
+    "rtl/sf_delta.v",
+    "rtl/sf_sequencer.v",
+    "rtl/snipefly.v"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk", "period_ns": 7.692, "target_ns": 7.692},
+    {"port": "reg_clk", "period_ns": 20.0, "target_ns": 20.0}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "more_resets": [{"port": "reg_rst_n", "active": "low", "sync": false}],
+  "bench": {
+    "top": "snipefly_tb",
+    "files": ["tb/snipefly_tb_checks.sv", "tb/snipefly_tb.sv"],
+    "inc": [],
+    "data": ["tests/cases"],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload",
+      "+test=panel",
+      "+test=baseline",
+      "+test=backpressure +seed=1",
+      "+test=lossless",
+      "+test=malformed",
+      "+test=regs",
+      "+test=resets",
+      "+test=feedthrough"
+    ]
+  },
+  "spec": "doc/spec.rst",
+  "model": "model/snipefly_model.py",
+  "macros": ["RM_IHPSG13_1P_512x64_c2_bm_bist"],
+  "platform": "ihp-sg13g2",
+  "flow": {"config": "flow/config.mk", "sdc": ["constraints/func.sdc"]},
+  "goal": {"figure": "die_area_um2", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}
