@@ -116,14 +116,14 @@ backpressure on ``dlt_ready`` pauses the issue and never a pipeline stage.
 All eleven SRAMs are instantiated through ``sf_sram`` with ``A_DLY`` tied to
 1 and the BIST inputs tied off. Their use is given below.
 
-=====================  ==============  ===========================================================
-Instance               Use             Access
-=====================  ==============  ===========================================================
-``u_raw0``, ``u_raw1``  raw frames      AFE writes one bank while the loader reads the other
-``gen_coef[k].u_coef`` coefficients    read every array cycle, written through the port window
-(k = 0 to 2G - 1)
-``u_base``             baselines       read and written once each every six cycles
-=====================  ==============  ===========================================================
+=========================  ==============  =======================================================
+Instance                   Use             Access
+=========================  ==============  =======================================================
+``u_raw0``, ``u_raw1``     raw frames      AFE writes one bank while the loader reads the other
+``gen_coef[k].u_coef``     coefficients    read every array cycle (k = 0 to 2G - 1), written
+                                           through the port window
+``u_base``                 baselines       read and written once each every six cycles
+=========================  ==============  =======================================================
 
 3. Clocks, resets and modes
 ===========================
@@ -135,12 +135,12 @@ The two clocks are asynchronous. The register file, the tables and all SRAM
 traffic are in the ``clk`` domain. The ``reg_clk`` domain holds only the port
 handshake and its held request. Their constraints are listed below.
 
-===========  ========  ==========  ===========  ===============  ==============
-Clock        Port      Functional  Scan shift   Setup uncert.    Hold uncert.
-===========  ========  ==========  ===========  ===============  ==============
-``clk``      ``clk``   7.692 ns    40 ns        0.231 ns         0.05 ns
-``reg_clk``  ``reg_clk`` 20 ns     40 ns        0.6 ns           0.05 ns
-===========  ========  ==========  ===========  ===============  ==============
+===========  ===========  ==========  ===========  ===============  ==============
+Clock        Port         Functional  Scan shift   Setup uncert.    Hold uncert.
+===========  ===========  ==========  ===========  ===============  ==============
+``clk``      ``clk``      7.692 ns    40 ns        0.231 ns         0.05 ns
+``reg_clk``  ``reg_clk``  20 ns       40 ns        0.6 ns           0.05 ns
+===========  ===========  ==========  ===========  ===============  ==============
 
 In scan shift the setup uncertainty of both clocks is 1.2 ns (3% of 40 ns).
 Timing is checked with 5% derates, early and late, on cells and nets.
