@@ -1,0 +1,50 @@
+// ============================================================================
+// scan_shift_cells.v : clock gate and SRAM models for scan shift
+// ============================================================================
+
+// Integrated clock gate with test enable. The enable is latched while the
+// clock is low.
+module sg13g2_slgcp_1 (
+    input  wire GATE,
+    input  wire SCE,
+    input  wire CLK,
+    output wire GCLK
+);
+
+    reg enable_latched;
+
+    always_latch begin
+        if (!CLK) begin
+            enable_latched = GATE | SCE;
+        end
+    end
+
+    assign GCLK = CLK & enable_latched;
+
+endmodule
+
+// The SRAM takes no part in a shift, because every capture flop reads its
+// scan input then. Its outputs are held low.
+module RM_IHPSG13_1P_512x64_c2_bm_bist (
+    input  wire        A_CLK,
+    input  wire        A_MEN,
+    input  wire        A_WEN,
+    input  wire        A_REN,
+    input  wire [8:0]  A_ADDR,
+    input  wire [63:0] A_DIN,
+    input  wire        A_DLY,
+    output wire [63:0] A_DOUT,
+    input  wire [63:0] A_BM,
+    input  wire        A_BIST_CLK,
+    input  wire        A_BIST_EN,
+    input  wire        A_BIST_MEN,
+    input  wire        A_BIST_WEN,
+    input  wire        A_BIST_REN,
+    input  wire [8:0]  A_BIST_ADDR,
+    input  wire [63:0] A_BIST_DIN,
+    input  wire [63:0] A_BIST_BM
+);
+
+    assign A_DOUT = 64'd0;
+
+endmodule
