@@ -19,16 +19,39 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 7.692, "target_ns": 7.692},
-    {"port": "reg_clk", "period_ns": 20.0, "target_ns": 20.0}
+    {
+      "port": "clk",
+      "period_ns": 7.692,
+      "target_ns": 7.692
+    },
+    {
+      "port": "reg_clk",
+      "period_ns": 20.0,
+      "target_ns": 20.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "reg_rst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "reg_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "snipefly_tb",
-    "files": ["tb/snipefly_tb_checks.sv", "tb/snipefly_tb.sv"],
+    "files": [
+      "tb/snipefly_tb_checks.sv",
+      "tb/snipefly_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
@@ -40,14 +63,28 @@
       "+test=malformed",
       "+test=regs",
       "+test=resets",
+      "+test=reset_sweep",
       "+test=feedthrough"
     ]
   },
   "spec": "doc/spec.rst",
   "model": "model/snipefly_model.py",
-  "macros": ["RM_IHPSG13_1P_512x64_c2_bm_bist"],
+  "macros": [
+    "RM_IHPSG13_1P_512x64_c2_bm_bist"
+  ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/func.sdc"]},
-  "goal": {"figure": "die_area_um2", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "die_area_um2",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
