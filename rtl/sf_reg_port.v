@@ -43,6 +43,7 @@ module sf_reg_port (
     reg         core_up_seen;
     reg         req_low_stage1;
     reg         req_low_stage2;
+    reg         req_low_stage3;
     reg         req_toggle;
     reg         hold_we;
     reg  [9:0]  hold_addr;
@@ -82,18 +83,22 @@ module sf_reg_port (
         .data_out (rp_irq)
     );
 
-    // These two samples of rp_req run through the port's own reset, so that
-    // a request rising in the first cycle after reset release is still seen
+    // These samples of rp_req run through the port's own reset and span the
+    // two or three reg_clk edges of its synchronized release, so that a
+    // request rising in the first cycle after reset release is still seen
     // as a new rise once the synchronized reset lets the state machine go.
     always @(posedge reg_clk) begin
         req_low_stage1 <= ~rp_req;
         req_low_stage2 <= req_low_stage1;
+        req_low_stage3 <= req_low_stage2;
     end
 
+    // The synchronized port reset gates the pass, so that no crossing
+    // register changes while the state machine is held in reset.
     wire settled   = (ack_sync == req_toggle);
-    wire armed_now = armed | req_low_stage1 | req_low_stage2;
+    wire armed_now = armed | req_low_stage1 | req_low_stage2 | req_low_stage3;
     wire core_fall = core_up_seen & ~core_up_sync;
-    wire pass      = (port_state == PORT_IDLE) & rp_req & armed_now & core_up_sync & settled;
+    wire pass      = (port_state == PORT_IDLE) & rp_req & armed_now & core_up_sync & settled & reg_rst_n;
 
     // handshake state
     always @(posedge reg_clk or negedge reg_rst_n) begin

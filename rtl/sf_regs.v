@@ -72,6 +72,8 @@ module sf_regs #(
     localparam ACCESS_COEF   = 3'd3;
     localparam ACCESS_GRANT  = 3'd4;
     localparam ACCESS_BASE   = 3'd5;
+    localparam ACCESS_WRITE  = 3'd6;
+    localparam ACCESS_COMMIT = 3'd7;
 
     localparam SEL_ID        = 0;
     localparam SEL_CTRL      = 1;
@@ -145,6 +147,9 @@ module sf_regs #(
     wire base_step     = (access_state == ACCESS_GRANT) & base_port_grant & base_port_write;
     wire base_read_hi_step = read_op & select[SEL_BASE_HI];
 
+    // A window write is done only in the cycle after the edge at which its
+    // bank takes it, so that a core reset cannot cut a write that is already
+    // acknowledged.
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             access_state    <= ACCESS_IDLE;
@@ -177,8 +182,7 @@ module sf_regs #(
                         coef_port_bank  <= coef_addr[11:9];
                         coef_port_addr  <= coef_addr[8:0];
                         access_rdata    <= 32'd0;
-                        access_done     <= 1'b1;
-                        access_state    <= ACCESS_IDLE;
+                        access_state    <= ACCESS_WRITE;
                     end else if (coef_read_go) begin
                         coef_port_req   <= 1'b1;
                         coef_port_write <= 1'b0;
@@ -204,6 +208,13 @@ module sf_regs #(
                         access_state <= ACCESS_IDLE;
                     end
                 end
+                ACCESS_WRITE: begin
+                    access_state <= ACCESS_COMMIT;
+                end
+                ACCESS_COMMIT: begin
+                    access_done  <= 1'b1;
+                    access_state <= ACCESS_IDLE;
+                end
                 ACCESS_COEF: begin
                     if (coef_port_rvalid) begin
                         access_rdata <= coef_port_rdata[31:0];
@@ -217,8 +228,7 @@ module sf_regs #(
                         base_port_req <= 1'b0;
                         if (base_port_write) begin
                             access_rdata <= 32'd0;
-                            access_done  <= 1'b1;
-                            access_state <= ACCESS_IDLE;
+                            access_state <= ACCESS_COMMIT;
                         end else begin
                             access_state <= ACCESS_BASE;
                         end
