@@ -84,7 +84,7 @@ module sf_delta #(
             hold <= hold >> 16;
         end
         if (emit && lane != 2'd3) begin
-            lanes_low[lane*16 +: 16] <= emit_value;
+            lanes_low <= {emit_value, lanes_low[47:16]};
         end
         if (emit && lane == 2'd3) begin
             word_values <= {emit_value, lanes_low};

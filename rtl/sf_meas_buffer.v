@@ -15,7 +15,8 @@ module sf_meas_buffer (
 );
 
     wire [63:0] raw_word = write_bank ? raw1_dout : raw0_dout;
-    wire [15:0] sample   = raw_word[write_lane*16 +: 16];
+    wire [63:0] lane_out = raw_word >> {write_lane, 4'd0};
+    wire [15:0] sample   = lane_out[15:0];
 
     genvar entry;
 
