@@ -3,9 +3,10 @@
 #  run_bench.sh : testbench runs in Poppy or Verilator
 # ==========================================================================
 #
-# tools/run_bench.sh [-s poppy|verilator] [-g GROUPS] [-j JOBS] [RUN ...]
+# tools/run_bench.sh [-s poppy|verilator] [-g GROUPS] [-r SEED] [-j JOBS] [RUN ...]
 #
-# RUN is a test name (workload, panel, ...) or "all" (the default). The
+# RUN is a test name (workload, panel, ...) or "all" (the default). -r
+# starts the block from a random two-state value drawn with SEED. The
 # script exits non-zero when any run fails, when a run cannot be built or
 # started, or when a run ends without BENCH PASS as its last line.
 
@@ -16,11 +17,13 @@ cd "$root"
 
 simulator=poppy
 groups=""
+random_start=""
 jobs=4
-while getopts "s:g:j:" option; do
+while getopts "s:g:r:j:" option; do
     case $option in
         s) simulator=$OPTARG ;;
         g) groups=$OPTARG ;;
+        r) random_start=$OPTARG ;;
         j) jobs=$OPTARG ;;
         *) exit 2 ;;
     esac
@@ -69,7 +72,7 @@ fi
 
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
-build=$root/build/tb/$simulator${groups:+-g$groups}
+build=$root/build/tb/$simulator${groups:+-g$groups}${random_start:+-r$random_start}
 mkdir -p "$build"
 
 files=$build/files.f
@@ -92,8 +95,8 @@ period=7.692
 
 if [ "$simulator" = "verilator" ]; then
     parameter=()
-    if [ -n "$groups" ]; then
-        echo "Verilator sets parameters of the top only; use Poppy for -g" >&2
+    if [ -n "$groups" ] || [ -n "$random_start" ]; then
+        echo "use Poppy for -g and -r" >&2
         exit 2
     fi
     echo "building in $build"
@@ -132,6 +135,9 @@ for entry in "${runs[@]}"; do
             printf 'module snipefly_tb_groups;\n  defparam snipefly_tb.dut.GROUPS = %s;\nendmodule\n' \
                 "$groups" > "$build/groups.sv"
             extra="$build/groups.sv --top snipefly_tb_groups"
+        fi
+        if [ -n "$random_start" ]; then
+            extra="$extra --two-state=random:$random_start --two-state-module snipefly"
         fi
         poppy sim -f "$files" --top snipefly_tb $extra --timescale 1ns/1ps --seed "${seed:-1}" \
             --threads 1 --build-threads "$jobs" --cache "$build/cache" \
