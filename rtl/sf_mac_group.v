@@ -43,9 +43,11 @@ module sf_mac_group (
     wire pipe_busy = in_valid | op_valid | part_valid | product_valid | sum_valid
                    | acc_valid | round_valid | out_valid;
 
+    // The gate stays open in reset, so the group's own registers see clock
+    // edges and clear even where the reset was low from power-up.
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            clock_enable <= 1'b0;
+            clock_enable <= 1'b1;
         end else begin
             clock_enable <= next_valid | pipe_busy;
         end

@@ -470,7 +470,7 @@ module sf_sequencer #(
             event_scan_done     <= 1'b0;
             event_coef_busy     <= 1'b0;
             event_coef_span     <= 1'b0;
-            buffer_clock_enable <= 1'b0;
+            buffer_clock_enable <= 1'b1;
         end else begin
             if (issue && scan_end) begin
                 tail_valid <= 1'b1;
