@@ -6,8 +6,9 @@ ifndef BENCH_MK
 BENCH_MK := 1
 
 BENCH_RUNS ?= all
+XCHECK_BAD := build/tb/xcheck-bad
 
-.PHONY: bench bench-verilator
+.PHONY: bench bench-verilator bench-groups bench-random xcheck xcheck-negative
 
 # Every run in Poppy, or those named in BENCH_RUNS
 bench:
@@ -16,5 +17,34 @@ bench:
 # The same runs in Verilator, as sign-off builds them
 bench-verilator:
 	tools/run_bench.sh -s verilator $(BENCH_RUNS)
+
+# The workload with the block built at G = 2 and G = 3
+bench-groups:
+	tools/run_bench.sh -s poppy -g 2 workload lossless
+	tools/run_bench.sh -s poppy -g 3 workload lossless
+
+# Resets from random start states
+bench-random:
+	tools/run_bench.sh -s poppy -r 7 resets reset_sweep feedthrough
+	tools/run_bench.sh -s poppy -r 11 resets workload
+
+# Four-state runs: no control output may be unknown once reset has acted
+xcheck:
+	tools/run_bench.sh -s poppy feedthrough resets regs
+
+# The same check on a copy whose dlt_last has lost its reset must fail
+xcheck-negative:
+	rm -rf $(XCHECK_BAD) && mkdir -p $(XCHECK_BAD)/rtl
+	cp rtl/*.v $(XCHECK_BAD)/rtl/
+	sed -i '/dlt_last    <= 1.b0;/d' $(XCHECK_BAD)/rtl/sf_delta.v
+	! cmp -s rtl/sf_delta.v $(XCHECK_BAD)/rtl/sf_delta.v
+	RTL_DIR=$(XCHECK_BAD)/rtl BENCH_BUILD=$(abspath $(XCHECK_BAD))/sim \
+	    tools/run_bench.sh -s poppy feedthrough > $(XCHECK_BAD)/run.log 2>&1; \
+	status=$$?; cat $(XCHECK_BAD)/run.log; \
+	if [ $$status -ne 0 ] && grep -q 'unknown value on afe_ready, dlt_valid, dlt_last' $(XCHECK_BAD)/sim/*.log; then \
+	    echo "XCHECK NEGATIVE PASS: the unknown dlt_last was caught"; \
+	else \
+	    echo "XCHECK NEGATIVE FAIL: the unknown dlt_last was not caught"; exit 1; \
+	fi
 
 endif

@@ -72,7 +72,7 @@ fi
 
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
-build=$root/build/tb/$simulator${groups:+-g$groups}${random_start:+-r$random_start}
+build=${BENCH_BUILD:-$root/build/tb/$simulator${groups:+-g$groups}${random_start:+-r$random_start}}
 mkdir -p "$build"
 
 files=$build/files.f
@@ -82,7 +82,7 @@ files=$build/files.f
     echo "$sram/RM_IHPSG13_1P_512x64_c2_bm_bist.v"
     echo "$cells/sg13g2_udp.v"
     echo "$cells/sg13g2_stdcell.v"
-    ls rtl/*.v
+    ls "${RTL_DIR:-rtl}"/*.v
     echo "tb/snipefly_tb_checks.sv"
     echo "tb/snipefly_tb.sv"
 } > "$files"
