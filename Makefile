@@ -36,3 +36,40 @@ signoff:
 # ----------------------------------------------------------------------------
 
 test: model-check model-fault-check signoff-bench
+
+# ----------------------------------------------------------------------------
+# Gate on the flow's last layout
+# ----------------------------------------------------------------------------
+
+GATE_DIR     := build/gate
+GATE_REPORTS := $(ORFS_WORK)/reports/ihp-sg13g2/snipefly/base
+GATE_LEFS    := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+                $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef
+GATE_RUN      = GATE_LEFS="$(GATE_LEFS)" GATE_DEF=$(FLOW_BUILD)/final/snipefly.def \
+                openroad -no_init -no_splash -threads 4 -exit scripts/flow_gate.tcl
+
+.PHONY: flow-gate flow-gate-negative
+
+# Illegal macros, unconnected supplies, unrouted nets, router violations and
+# negative slack, each unless signoff/pending lists it
+flow-gate: $(FLOW_BUILD)/final/snipefly.gds
+	mkdir -p $(GATE_DIR)
+	$(GATE_RUN) > $(GATE_DIR)/gate.log 2>&1 || { tail -20 $(GATE_DIR)/gate.log; exit 1; }
+	python3 scripts/flow_gate.py --gate-log $(GATE_DIR)/gate.log \
+	    --metrics $(ORFS_WORK)/logs/ihp-sg13g2/snipefly/base/6_report.json \
+	    --drc $(GATE_REPORTS)/5_route_drc.rpt $(GATE_REPORTS)/eco_route_drc.rpt
+
+# Each deliberate fault must fail the gate
+flow-gate-negative: $(FLOW_BUILD)/final/snipefly.gds
+	mkdir -p $(GATE_DIR)
+	for fault in unrouted supply macro; do \
+	    GATE_BREAK=$$fault $(GATE_RUN) > $(GATE_DIR)/bad_$$fault.log 2>&1 || exit 1; \
+	    if python3 scripts/flow_gate.py --gate-log $(GATE_DIR)/bad_$$fault.log \
+	        --metrics $(ORFS_WORK)/logs/ihp-sg13g2/snipefly/base/6_report.json \
+	        --drc $(GATE_REPORTS)/5_route_drc.rpt $(GATE_REPORTS)/eco_route_drc.rpt \
+	        > $(GATE_DIR)/bad_$$fault.txt; then \
+	        echo "FLOW GATE NEGATIVE FAIL: $$fault was not caught"; exit 1; \
+	    fi; \
+	    grep FAIL $(GATE_DIR)/bad_$$fault.txt; \
+	done
+	echo "FLOW GATE NEGATIVE PASS: every deliberate fault was caught"
