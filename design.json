@@ -60,6 +60,7 @@
       "+test=baseline",
       "+test=backpressure +seed=1",
       "+test=lossless",
+      "+test=datapath",
       "+test=malformed",
       "+test=regs",
       "+test=resets",

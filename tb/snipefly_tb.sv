@@ -1394,6 +1394,133 @@ module snipefly_tb;
   endtask
 
   // ------------------------------------------------------------------------
+  //  Run: datapath
+  // ------------------------------------------------------------------------
+
+  // Coefficients of 1 to 3 in magnitude, so that at shift 0 every output is
+  // the exact sum and one wrong bit of one tap shows in it
+  task automatic load_small_set(input int slot);
+    logic [63:0] word;
+    int value;
+    for (int q = 0; q < banks; q++) begin
+      coef_set_addr(q, slot * set_words);
+      for (int a = 0; a < set_words; a++) begin
+        for (int k = 0; k < 4; k++) begin
+          value = rand_below(3) + 1;
+          if (rand32() % 2 == 1) value = -value;
+          word[16*k +: 16] = 16'(value);
+        end
+        coef_write(word);
+      end
+    end
+  endtask
+
+  // Table o sends entry 8 ((c + o) mod 6) + (k + o) mod 8 to tap k of cycle
+  // c. Each table is a permutation, and over the eight tables every buffer
+  // entry reaches every tap position.
+  task automatic load_cover_orders();
+    for (int o = 0; o < 8; o++)
+      for (int j = 0; j < steps; j++)
+        wr(A_ORDER + o * 64 + j, 8 * ((j / 8 + o) % 6) + (j % 8 + o) % 8);
+  endtask
+
+  // Samples uniform in +-amplitude, or over all 16-bit values at 0
+  function automatic void make_samples(input int slot, input int amplitude);
+    logic [63:0] word;
+    for (int n = 0; n < BEATS; n++) begin
+      for (int k = 0; k < 4; k++)
+        if (amplitude == 0) word[16*k +: 16] = 16'(rand32());
+        else word[16*k +: 16] = 16'(rand_below(2 * amplitude + 1) - amplitude);
+      raw_mem[slot*BEATS + n] = {1'b0, word};
+    end
+  endfunction
+
+  // Coefficient write into a set in use: refused, acknowledged, window stepped
+  task automatic refuse_coef(input int slot, input string what, output int bank, output int word);
+    bank = rand_below(banks);
+    word = slot * set_words + rand_below(set_words);
+    coef_set_addr(bank, word);
+    wr(A_COEF_LO, rand32());
+    wr_plain(A_COEF_HI, rand32());
+    coef_word = (coef_word + 1) % 512;
+    status_expect(32'h1 << S_REJECTED, 32'h3F, what);
+    rd_check(A_COEF_ADDR, {what, ": COEF_ADDR"});
+    wr(A_STATUS, 32'h1 << S_REJECTED);
+  endtask
+
+  // Two scans back to back. The second is queued while the first decodes,
+  // so the last line of the one and the first line of the other are in the
+  // two buffer halves together, each with its own set and order.
+  task automatic scan_pair(input int raw_a, input int set_a, input int order_a,
+                           input int raw_b, input int set_b, input int order_b);
+    int bank_a;
+    int word_a;
+    int bank_b;
+    int word_b;
+    string what;
+    what = $sformatf("sets %0d and %0d, orders %0d and %0d", set_a, set_b, order_a, order_b);
+    clk_next();
+    afe_scan(header(set_a, order_a), raw_a, BEATS, cycle, 0, 1'b1, -1, 1'b0);
+    afe_background(header(set_b, order_b), raw_b, BEATS, cycle + 1, 0, 1'b1, -1, 1'b0);
+    wait (afe_sent >= 4);
+    refuse_coef(set_a, $sformatf("write to decoding set %0d (%s)", set_a, what), bank_a, word_a);
+    refuse_coef(set_b, $sformatf("write to accepted set %0d (%s)", set_b, what), bank_b, word_b);
+    wait (!afe_busy);
+    wait_delivered(2 * decode_cycles + 2000);
+    coef_check(bank_a, word_a, $sformatf("refused word of set %0d", set_a));
+    coef_check(bank_b, word_b, $sformatf("refused word of set %0d", set_b));
+  endtask
+
+  task automatic run_datapath();
+    int shifts [0:5];
+    int slot [0:5];
+    int order [0:5];
+    int amplitude;
+    int scans;
+    for (int s = 0; s < max_sets; s++) begin
+      load_small_set(s);
+      wr(A_SET_SHIFT + s, 0);
+    end
+    load_cover_orders();
+    for (int w = 0; w < BEATS; w++) base_mem[w] = 64'h0;
+    write_baseline();
+    wr(A_THRESH, 32'h0);
+    wr(A_CTRL, CTRL_ENABLE);
+    wr(A_IRQ_ENABLE, 32'h0);
+    scans = 0;
+
+    // Every tap position from every buffer entry, at shift 0, in pairs that
+    // change set and order from scan to scan
+    for (int n = 0; n < 8; n++) make_samples(n, 180);
+    for (int p = 0; p < 4; p++) begin
+      scan_pair(2 * p, (2 * p) % max_sets, 2 * p, 2 * p + 1, (2 * p + 1) % max_sets, 2 * p + 1);
+      scans += 2;
+    end
+
+    // Small shifts: ties, the arithmetic shift and saturation on every group
+    shifts[0] = 1;
+    shifts[1] = 4;
+    shifts[2] = 8;
+    shifts[3] = 12;
+    shifts[4] = 15;
+    shifts[5] = 0;
+    for (int n = 0; n < 6; n++) begin
+      slot[n] = (n + 1) % max_sets;
+      order[n] = (3 * n + 5) % 8;
+      amplitude = (shifts[n] <= 3) ? (1900 << shifts[n]) : 0;
+      make_samples(8 + n, amplitude);
+    end
+    for (int p = 0; p < 3; p++) begin
+      wr(A_SET_SHIFT + slot[2 * p], shifts[2 * p]);
+      wr(A_SET_SHIFT + slot[2 * p + 1], shifts[2 * p + 1]);
+      scan_pair(8 + 2 * p, slot[2 * p], order[2 * p], 9 + 2 * p, slot[2 * p + 1], order[2 * p + 1]);
+      scans += 2;
+    end
+    counters_expect(scans, 0, 0, 0, "datapath end");
+    status_expect(32'h0, 32'h73F, "datapath end");
+  endtask
+
+  // ------------------------------------------------------------------------
   //  Run: baseline
   // ------------------------------------------------------------------------
 
@@ -1456,6 +1583,40 @@ module snipefly_tb;
     end
   endtask
 
+  // Baseline window traffic while a scan decodes with every word updated.
+  // Each access names a word of a line that the scan has passed, or one
+  // beyond the scan area (written before it is read), so that no access meets
+  // the update of its own word and every outcome is fixed.
+  task automatic base_traffic(input string what);
+    int start;
+    int limit;
+    int word;
+    int accesses;
+    start = delivered;
+    accesses = 0;
+    wait (delivered != start || word_index >= 24);
+    forever begin
+      limit = word_index - 12;
+      if (delivered != start || limit < 2) break;
+      word = (rand_below(8) == 0) ? BEATS + rand_below(512 - BEATS - 1) : rand_below(limit - 1);
+      wr(A_BASE_ADDR, word);
+      if (word >= BEATS || rand32() % 2 == 1) begin
+        for (int n = 0; n < 2; n++) begin
+          wr(A_BASE_LO, rand32());
+          wr(A_BASE_HI, rand32());
+        end
+        wr(A_BASE_ADDR, word);
+      end
+      for (int n = 0; n < 2; n++) begin
+        rd_check(A_BASE_LO, what);
+        rd_check(A_BASE_HI, what);
+      end
+      accesses++;
+    end
+    note($sformatf("%s: %0d window accesses", what, accesses));
+    if (accesses < 10) fail($sformatf("%s: only %0d window accesses during the scan", what, accesses));
+  endtask
+
   task automatic run_baseline();
     int slot;
     int set;
@@ -1515,7 +1676,19 @@ module snipefly_tb;
       scan_and_check(slot, set, order);
       read_baseline($sformatf("after full-scale scan %0d", n));
     end
-    counters_expect(sent_ok + 4, 0, 0, 0, "baseline");
+
+    // Window writes and reads between the delta unit's updates
+    wr(A_THRESH, (32'h3 << 16) | 32'hFFFF);
+    wr(A_CTRL, CTRL_ENABLE | CTRL_UPDATE);
+    for (int n = 0; n < 2; n++) begin
+      clk_next();
+      afe_background(header(set, order), slot, BEATS, cycle, 0, 1'b1, -1, 1'b0);
+      base_traffic($sformatf("baseline window during updating scan %0d", n));
+      wait (!afe_busy);
+      wait_delivered(decode_cycles + 2000);
+      read_baseline($sformatf("after window traffic in updating scan %0d", n));
+    end
+    counters_expect(sent_ok + 6, 0, 0, 0, "baseline");
   endtask
 
   // ------------------------------------------------------------------------
@@ -2060,6 +2233,7 @@ module snipefly_tb;
 
   task automatic run_resets();
     logic [31:0] value;
+    longint released;
     load_tables();
     setup_single(1'b1);
     single_scan(0);
@@ -2177,6 +2351,43 @@ module snipefly_tb;
     rd_expect(A_ID, id_value, "read in the first cycle after both resets");
     after_core_reset("both resets from idle", 1'b0);
     single_scan(5);
+
+    // Test mode bypasses the reset synchronizers
+    wr(A_IRQ_ENABLE, 32'h1 << S_STRAY);
+    afe_stray(1);
+    irq_expect(1'b1, "STRAY set before test mode");
+    clk_wait(2);
+    test_mode = 1'b1;
+    clk_wait(4);
+
+    // Port reset in test mode: the core keeps STATUS and its registers
+    pulse_reset(1'b0, 1'b1, 80.0);
+    rd_check(A_IRQ_ENABLE, "IRQ_ENABLE after a port reset in test mode");
+    irq_expect(1'b1, "STRAY after a port reset in test mode");
+
+    // Core reset in test mode: afe_ready falls with rst_n and rises at the
+    // first clk edge after the release, with no synchronizer delay
+    clk_next();
+    off_edge();
+    rst_n = 1'b0;
+    #(0.01);
+    if (afe_ready !== 1'b0) fail("afe_ready still high just after rst_n fell in test mode");
+    #(80.0);
+    off_edge();
+    rst_n = 1'b1;
+    released = cycle;
+    do clk_next(); while (cycle == released);
+    if (afe_ready !== 1'b1) fail("afe_ready low after the first clk edge past a reset in test mode");
+    irq_expect(1'b0, "STATUS cleared by a core reset in test mode");
+    clk_wait(4);
+    test_mode = 1'b0;
+    clk_wait(4);
+
+    // Functional mode again, from both resets
+    parity(0);
+    pulse_reset(1'b1, 1'b1, 80.0);
+    after_core_reset("both resets after test mode", 1'b0);
+    single_scan(4);
     counters_expect(1, 0, 0, 0, "resets end");
   endtask
 
@@ -2393,7 +2604,7 @@ module snipefly_tb;
     rng = rng ^ (32'(seed) * 32'h9E37_79B9);
     if (rng == 0) rng = 32'h1;
     if (test_name == "panel" || test_name == "baseline" || test_name == "backpressure"
-        || test_name == "lossless")
+        || test_name == "lossless" || test_name == "datapath")
       reg_period = 8.0;
     void'($value$plusargs("reg_period_ns=%f", reg_period));
     ack_limit = (reg_period >= 20.0) ? 40 : int'(800.0 / reg_period) + 1;
@@ -2417,6 +2628,7 @@ module snipefly_tb;
     else if (test_name == "baseline") run_baseline();
     else if (test_name == "backpressure") run_backpressure();
     else if (test_name == "lossless") run_lossless();
+    else if (test_name == "datapath") run_datapath();
     else if (test_name == "malformed") run_malformed();
     else if (test_name == "regs") run_regs();
     else if (test_name == "resets") run_resets();
