@@ -40,6 +40,7 @@ all_runs=(
     "+test=baseline"
     "+test=backpressure +seed=1"
     "+test=lossless"
+    "+test=datapath"
     "+test=malformed"
     "+test=regs"
     "+test=resets"
