@@ -77,4 +77,40 @@ equiv-synth: $(SYNTH_NETLIST) $(SYNTH_DIR)/reference.v
 	    "log_file: eqcheck.log" > $(EQUIV_DIR)/job.yaml
 	cd $$(realpath $(EQUIV_DIR)) && eqcheck --config job.yaml
 
+# --------------------------------------------------------------------------
+#  Equivalence of the final netlist
+# --------------------------------------------------------------------------
+
+# Scan is compared in functional mode: scan_en is held at 0, and the chain
+# outputs, which the RTL ties low, leave both designs.
+EQUIV_FINAL_DIR = $(FLOW_BUILD)/equiv_final
+FINAL_NETLIST   = $(FLOW_BUILD)/final/snipefly.v
+
+.PHONY: equiv-final
+equiv-final: $(FINAL_NETLIST)
+	rm -rf $(EQUIV_FINAL_DIR) && mkdir -p $(EQUIV_FINAL_DIR)/in
+	gatesyn ref --top snipefly -G GROUPS=4 --remove-port scan_out \
+	    --lib $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+	    --lib $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(SRAM_VIEW)_slow_1p08V_125C.lib \
+	    --findings $(EQUIV_FINAL_DIR)/reference.findings -o $(EQUIV_FINAL_DIR)/in/reference.v $(RTL_FILES)
+	sed -e 's/^ *scan_out);$$/    );/' -e 's/^\( *scan_in\),$$/\1/' -e 's/^ output \[7:0\] scan_out;/ wire [7:0] scan_out;/' \
+	    $(FINAL_NETLIST) > $(EQUIV_FINAL_DIR)/in/snipefly.v
+	! grep -q '^ output \[7:0\] scan_out;' $(EQUIV_FINAL_DIR)/in/snipefly.v
+	printf '%s\n' \
+	    "input_paths:" "  - ['in/reference.v', 'in/reference.v.boxes']" "  - ['in/snipefly.v', 'in/reference.v.boxes']" \
+	    "verilog_design1_top: snipefly" \
+	    "verilog_design2_top: snipefly" \
+	    "liberty_files: ['$(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib', '$(SRAM_LIB_DIR)/$(SRAM_VIEW)_slow_1p08V_125C.lib']" \
+	    "mode: replace" \
+	    "golden_x: free" \
+	    "coarse_cells: true" \
+	    "clock: [clk, reg_clk]" \
+	    "control_rule: off" \
+	    "constants: {scan_en: 0}" \
+	    "threads: 8" \
+	    "budget_wall_s: 2400" \
+	    "report_json: report.json" \
+	    "log_file: eqcheck.log" > $(EQUIV_FINAL_DIR)/job.yaml
+	cd $$(realpath $(EQUIV_FINAL_DIR)) && eqcheck --config job.yaml
+
 endif
