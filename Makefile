@@ -19,9 +19,9 @@ include scripts/checks.mk
 # Sign-off runs
 # ----------------------------------------------------------------------------
 
-# Lock, design files and the testbench on the RTL.
+# Lock, design files, the testbench, coverage and mutants on the RTL.
 signoff-bench:
-	signoff run $(SIGNOFF_CFG) --only lock,design,bench -j 4 --out $(SIGNOFF_OUT)/bench
+	signoff run $(SIGNOFF_CFG) --only lock,design,bench,coverage,mutants -j 4 --out $(SIGNOFF_OUT)/bench
 
 # Constraints and taps on the placed design, in every mode and corner.
 early: $(FLOW_BUILD)/placed.def
@@ -35,7 +35,12 @@ signoff:
 # Tests run on every landing
 # ----------------------------------------------------------------------------
 
-test: model-check model-fault-check signoff-bench
+# The RTL checks come first, then the flow at full size through detailed
+# routing with the checks on each stage's layout.
+test: model-check model-fault-check signoff-bench bench-groups bench-random xcheck xcheck-negative
+	$(MAKE) synth equiv-synth
+	$(MAKE) place check-floorplan check-floorplan-negative early checks-placed checks-negative
+	$(MAKE) final flow-gate flow-gate-negative equiv-final
 
 # ----------------------------------------------------------------------------
 # Gate on the flow's last layout
