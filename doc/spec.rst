@@ -187,21 +187,28 @@ input is ``scan_en``, so they pass the clock in shift.
 4.1 Outline
 -----------
 
-The outline follows from the planned area at 56% utilization, with a width
-to height ratio of 1.1. The estimate is derived below and is corrected from
-the measured cell area at each synthesis before RTL freeze.
+The outline follows from the placed area at 56% utilization, with a width
+to height ratio of 1.1. The plan's estimate and the outline derived from the
+first synthesis (run R01) are compared below.
 
-==============================  ====================================
-Item                            Value
-==============================  ====================================
-Standard cells (estimate)       1.90 mm2
-SRAMs                           11 x 0.1501 = 1.65 mm2
-Placed area                     3.55 mm2
-Core at 56%                     6.35 mm2
-Core, W x H at 1.1 : 1          2,643 x 2,403 um
-Die                             core plus the core margin on each side
-Outline limit                   7 mm2
-==============================  ====================================
+==============================  ==================  =====================
+Item                            Estimate            From synthesis
+==============================  ==================  =====================
+Standard cells                  1.90 mm2            1.53 mm2 as scan flops
+SRAMs                           1.65 mm2            1.65 mm2
+Placed area                     3.55 mm2            3.18 mm2
+Core at 56%                     6.35 mm2            5.69 mm2
+Core, W x H                     2,643 x 2,403 um    2,501.3 x 2,275.6 um
+Die                             not derived         2,561.8 x 2,336.0 um
+Outline                         under 7 mm2         5.98 mm2
+==============================  ==================  =====================
+
+The die adds a core margin of 30 um on each side, which leaves a vertical
+routing channel along the macro columns, because the SRAMs block every
+vertical layer. The cell area is that of synthesis with every register
+counted as a scan flop. After the clock tree, repair and routing the cells
+take 1.66 mm2, and the routed utilization is 58% (sign-off placement
+figure).
 
 4.2 Macro placement
 -------------------

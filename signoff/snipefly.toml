@@ -26,6 +26,14 @@ name = "shift"
 sdc  = ["constraints/shift.sdc"]
 
 # ----------------------------------------------------------------------------
+# Decks
+# ----------------------------------------------------------------------------
+# The extra rules run on one core and take over an hour at this die size, so
+# they are left out as at a release of a block of over 10,000 cells.
+[decks]
+extra_rules = false
+
+# ----------------------------------------------------------------------------
 # Memories
 # ----------------------------------------------------------------------------
 # The flow platform's copy of this Liberty gives A_DOUT a capacitance limit
