@@ -27,13 +27,20 @@ set_timing_derate -late  1.05 -net_delay
 #  Mode
 # --------------------------------------------------------------------------
 
+# Functional operation holds test_mode low. In shift it is high and the
+# resets are held released, so the reset bypass that it selects carries no
+# timed path in either mode, and the layout flow holds it low too.
+set_case_analysis 0 [get_ports test_mode]
+
 # The layout flow sets SDC_TEST_PINS_FREE so that shift paths get hold
 # repair in the same run; sign-off reads this file without it.
 if {![info exists ::env(SDC_TEST_PINS_FREE)] || !$::env(SDC_TEST_PINS_FREE)} {
-    # Functional operation holds the test pins low.
-    set_case_analysis 0 [get_ports test_mode]
     # Functional operation holds the scan enable low.
     set_case_analysis 0 [get_ports scan_en]
+} else {
+    # The scan enable is constant in both modes that sign-off times, so its
+    # own setup paths at the core period are not repaired in the flow.
+    set_false_path -setup -from [get_ports scan_en]
 }
 
 # --------------------------------------------------------------------------
@@ -41,7 +48,12 @@ if {![info exists ::env(SDC_TEST_PINS_FREE)] || !$::env(SDC_TEST_PINS_FREE)} {
 # --------------------------------------------------------------------------
 
 set_load 0.020 [all_outputs]
-set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+
+# The block's timing views are written without the driver, because the
+# model would count it into every arc, clock ports included.
+if {![info exists ::env(SDC_NO_DRIVER)] || !$::env(SDC_NO_DRIVER)} {
+    set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+}
 
 # --------------------------------------------------------------------------
 #  Core clock ports (south and north edges)

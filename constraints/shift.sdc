@@ -39,7 +39,12 @@ set_case_analysis 1 [get_ports {rst_n reg_rst_n}]
 # --------------------------------------------------------------------------
 
 set_load 0.020 [all_outputs]
-set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+
+# The block's timing views are written without the driver, because the
+# model would count it into every arc, clock ports included.
+if {![info exists ::env(SDC_NO_DRIVER)] || !$::env(SDC_NO_DRIVER)} {
+    set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+}
 
 # --------------------------------------------------------------------------
 #  Ports

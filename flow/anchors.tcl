@@ -163,14 +163,18 @@ foreach {name pins y_low y_high} $stages {
 # The reg_clk registers stay beside the west pins, so that the reg_clk
 # domain stays small and the port's wires do not run along the die edge.
 # The port's core-clock registers are left free to sit by the register file.
+# So is the synchronizer of the crossing's reset, which both rst_n on the
+# south edge and reg_rst_n on the west edge reach within the one-period
+# bound of the asynchronous inputs.
 set port_depth 240.0
 lassign [pin_span rp_* y] y_low y_high
 set reg_clk_net [[$block findBTerm reg_clk] getNet]
 set members {}
 foreach iterm [$reg_clk_net getITerms] {
-    if {[[$iterm getMTerm] getName] eq "CLK" && [[$iterm getInst] getMaster] ne "NULL"} {
-        lappend members [$iterm getInst]
-    }
+    set inst [$iterm getInst]
+    if {[[$iterm getMTerm] getName] ne "CLK"} continue
+    if {[string match {u_reg_cross_reset.*} [string map {\\ ""} [$inst getName]]]} continue
+    lappend members $inst
 }
 if {![llength $members]} {
     error "no register on reg_clk found"

@@ -24,6 +24,10 @@ export SDC_TEST_PINS_FREE = 1
 export ADDITIONAL_LEFS = $(SRAM_DIR)/lef/$(SRAM).lef
 export ADDITIONAL_GDS  = $(SRAM_DIR)/gds/$(SRAM).gds
 
+# The estimates take the technology LEF's via resistance, which the
+# platform's own layer file sets ten times too low.
+export LAYER_PARASITICS_FILE = $(DESIGN_DIR)/layer_rc.tcl
+
 export CORNERS        = slow fast
 export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
                         $(SRAM_DIR)/lib/$(SRAM)_slow_1p08V_125C.lib
@@ -66,12 +70,52 @@ export PLACE_DENSITY          = 0.62
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 
+# Every port has its pin from the floorplan, so the flow skips its first
+# global placement, and the chains are stitched by location after the one
+# that counts. The resize step then builds the scan_en tree.
+export POST_GLOBAL_PLACE_TCL  = $(DESIGN_DIR)/scan_stitch.tcl
+
 # --------------------------------------------------------------------------
 #  Clock tree
 # --------------------------------------------------------------------------
 
-# Liberty limits every net to a fanout of 8, clock nets too.
+# Liberty limits every net to a fanout of 8, clock nets too. CTS_ARGS
+# replaces the flow's own options, so the cluster size and the distance
+# between buffers are repeated there. The tree builder would otherwise
+# spend skew on timing; 0.3 ns keeps every port register within the
+# sign-off window round the mean arrival.
 export CTS_CLUSTER_SIZE       = 8
+export CTS_BUF_DISTANCE       = 160
+export CTS_MAX_SKEW           = 0.3
+export CTS_ARGS               = -sink_clustering_size $(CTS_CLUSTER_SIZE) \
+                                -distance_between_buffers $(CTS_BUF_DISTANCE) \
+                                -max_skew $(CTS_MAX_SKEW) -repair_clock_nets
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(DESIGN_DIR)/cts.tcl
+
+# The SRAM inputs need the hold margin.
 export HOLD_SLACK_MARGIN      = 0.1
+
+# --------------------------------------------------------------------------
+#  Global route
+# --------------------------------------------------------------------------
+
+export PRE_GLOBAL_ROUTE_TCL  = $(DESIGN_DIR)/global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(DESIGN_DIR)/after_global_route.tcl
+export GLOBAL_ROUTE_ARGS     = -congestion_iterations 50 -verbose
+
+# The flow's own antenna repair has no margin, so after_global_route.tcl
+# repairs with one instead.
+export SKIP_ANTENNA_REPAIR   = 1
+
+# --------------------------------------------------------------------------
+#  Detailed route and fill
+# --------------------------------------------------------------------------
+
+export DETAILED_ROUTE_END_ITERATION = 64
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
+
+# Decap cells next to some cells break the kit's M1.b after routing, so
+# the rows are filled with plain fill cells only.
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+export USE_FILL   = 0

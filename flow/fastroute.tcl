@@ -4,10 +4,12 @@
 
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
-# Metal2 carries the cells' pin access, so it is kept lightest. Metal3 and
-# Metal5 carry the buses through the pin channels, where the macros leave
-# no other horizontal layer, so Metal3 keeps more than the usual share.
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.3
-set_global_routing_layer_adjustment Metal4 0.15
-set_global_routing_layer_adjustment Metal5 0.15
+# Metal2 carries the cells' pin access, so it keeps the largest reserve.
+# The macros block Metal2 to Metal4, so the pin-channel mouths have only
+# Metal3 and Metal5 across them, and the die-edge ring is the only vertical
+# way past a macro column. Both layers of each direction therefore keep a
+# small reserve, which the detailed router was seen to need no more than.
+set_global_routing_layer_adjustment Metal2 0.5
+set_global_routing_layer_adjustment Metal3 0.05
+set_global_routing_layer_adjustment Metal4 0.1
+set_global_routing_layer_adjustment Metal5 0.05

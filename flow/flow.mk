@@ -1,5 +1,5 @@
 # ==========================================================================
-#  flow.mk : synthesis, floorplan and placement of snipefly
+#  flow.mk : layout flow of snipefly, netlist to hand-off views
 # ==========================================================================
 
 PROJECT_DIR ?= $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
@@ -9,7 +9,7 @@ FLOW_DIR     = $(PROJECT_DIR)/flow
 ORFS_WORK    = $(FLOW_BUILD)/orfs
 ORFS_RESULTS = $(ORFS_WORK)/results/ihp-sg13g2/snipefly/base
 FLOW_SCRIPTS = $(addprefix $(FLOW_DIR)/,config.mk geometry.tcl floorplan.tcl tracks.tcl pins.tcl \
-    scan.tcl scan_cells.tcl macros.tcl rows.tcl anchors.tcl pdn.tcl fastroute.tcl)
+    scan.tcl scan_cells.tcl macros.tcl rows.tcl anchors.tcl pdn.tcl fastroute.tcl layer_rc.tcl parasitics.tcl)
 
 # The platform bars sg13g2_slgcp_1, which the clock-gate wrapper instantiates,
 # so the list is given here in full.
@@ -26,7 +26,7 @@ define write_def
 	    $(PNR_RUN) $(FLOW_HOME)/scripts/write_def.tcl > $(FLOW_BUILD)/$(2).def.log 2>&1
 endef
 
-.PHONY: synth floorplan place cts
+.PHONY: synth floorplan place cts grt route eco final
 
 # --------------------------------------------------------------------------
 #  Synthesis
@@ -56,7 +56,7 @@ $(FLOW_BUILD)/floorplan.def: $(ORFS_RESULTS)/1_synth.odb $(FLOW_SCRIPTS)
 
 place: $(FLOW_BUILD)/placed.def
 
-$(FLOW_BUILD)/placed.def: $(FLOW_BUILD)/floorplan.def
+$(FLOW_BUILD)/placed.def: $(FLOW_BUILD)/floorplan.def $(FLOW_DIR)/scan_stitch.tcl
 	$(ORFS) do-place
 	$(call write_def,3_place,placed)
 
@@ -66,56 +66,160 @@ $(FLOW_BUILD)/placed.def: $(FLOW_BUILD)/floorplan.def
 
 cts: $(FLOW_BUILD)/cts.def
 
-$(FLOW_BUILD)/cts.def: $(FLOW_BUILD)/placed.def $(FLOW_DIR)/cts.tcl
+$(FLOW_BUILD)/cts.def: $(FLOW_BUILD)/placed.def $(FLOW_DIR)/cts.tcl $(FLOW_DIR)/sram_clocks.tcl
 	$(ORFS) do-cts
 	$(call write_def,4_cts,cts)
+
+# --------------------------------------------------------------------------
+#  Global route
+# --------------------------------------------------------------------------
+
+grt: $(FLOW_BUILD)/grt.def
+
+$(FLOW_BUILD)/grt.def: $(FLOW_BUILD)/cts.def $(addprefix $(FLOW_DIR)/,global_route.tcl fastroute.tcl after_global_route.tcl)
+	$(ORFS) do-5_1_grt
+	$(call write_def,5_1_grt,grt)
+
+# --------------------------------------------------------------------------
+#  Detailed route and fill
+# --------------------------------------------------------------------------
+
+route: $(FLOW_BUILD)/routed.def
+
+$(FLOW_BUILD)/routed.def: $(FLOW_BUILD)/grt.def
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(call write_def,5_route,routed)
+
+# --------------------------------------------------------------------------
+#  ECO on the routed layout
+# --------------------------------------------------------------------------
+
+# The ECO reads the routed database and writes the one that the final
+# report reads, in place of metal fill, which this block does not use.
+eco: $(FLOW_BUILD)/eco.def
+
+$(FLOW_BUILD)/eco.def: $(FLOW_BUILD)/routed.def $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/parasitics.tcl
+	$(ORFS) run RUN_SCRIPT=$(FLOW_DIR)/eco.tcl RUN_LOG_NAME_STEM=6_0_eco > $(FLOW_BUILD)/eco_run.log 2>&1 \
+	    || { tail -20 $(FLOW_BUILD)/eco_run.log; exit 1; }
+	cat $(ORFS_WORK)/reports/ihp-sg13g2/snipefly/base/eco.rpt
+	$(call write_def,6_1_fill,eco)
+
+# --------------------------------------------------------------------------
+#  Final report, GDS and netlist
+# --------------------------------------------------------------------------
+
+FINAL_DIR = $(FLOW_BUILD)/final
+
+final: $(FINAL_DIR)/snipefly.gds
+
+$(FINAL_DIR)/snipefly.gds: $(FLOW_BUILD)/eco.def
+	$(ORFS) do-6_final.sdc do-6_report do-gds
+	mkdir -p $(FINAL_DIR)
+	cp $(ORFS_RESULTS)/6_final.def $(FINAL_DIR)/snipefly.def
+	cp $(ORFS_RESULTS)/6_final.v   $(FINAL_DIR)/snipefly.v
+	cp $(ORFS_RESULTS)/6_final.gds $@
+
+# --------------------------------------------------------------------------
+#  Hand-off views
+# --------------------------------------------------------------------------
+
+VIEWS_DIR = $(FLOW_BUILD)/views
+
+# $(1) view, $(2) corners loaded
+define write_view
+	$(ORFS) run RUN_SCRIPT=$(FLOW_DIR)/views.tcl RUN_LOG_NAME_STEM=7_view_$(1) CORNERS="$(2)" \
+	    VIEW=$(1) VIEWS_DIR=$(VIEWS_DIR) > $(VIEWS_DIR)/$(1).log 2>&1 || { tail -20 $(VIEWS_DIR)/$(1).log; exit 1; }
+endef
+
+.PHONY: views
+views: $(VIEWS_DIR)/snipefly_fast.lib
+
+$(VIEWS_DIR)/snipefly_fast.lib: $(FINAL_DIR)/snipefly.gds $(FLOW_DIR)/views.tcl $(FLOW_DIR)/parasitics.tcl
+	mkdir -p $(VIEWS_DIR)
+	$(call write_view,abstract,slow fast)
+	$(call write_view,shift,slow fast)
+	$(call write_view,slow,slow)
+	$(call write_view,fast,fast)
+	cp $(FINAL_DIR)/snipefly.gds $(VIEWS_DIR)/snipefly.gds
+	ls -l $(VIEWS_DIR)
 
 # --------------------------------------------------------------------------
 #  Timing by path class
 # --------------------------------------------------------------------------
 
-.PHONY: place-timing cts-timing
+.PHONY: place-timing cts-timing route-timing
 place-timing: $(FLOW_BUILD)/reports/place/classes.txt
 cts-timing: $(FLOW_BUILD)/reports/cts/classes.txt
+route-timing: $(FLOW_BUILD)/reports/route/func/classes.txt $(FLOW_BUILD)/reports/route/shift/classes.txt
+	cat $(FLOW_BUILD)/reports/route/func/sram_clocks.txt
 
 TIMING_LIBS = \
     SLOW_LIB_FILES="$(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(SRAM_LIB_DIR)/$(SRAM_VIEW)_slow_1p08V_125C.lib" \
     FAST_LIB_FILES="$(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(SRAM_LIB_DIR)/$(SRAM_VIEW)_fast_1p32V_m55C.lib"
+TIMING_SCRIPTS = $(addprefix $(FLOW_DIR)/,report_timing.tcl parasitics.tcl sram_clocks.tcl layer_rc.tcl)
 
-# $(1) database, $(2) report folder, $(3) 1 behind the clock tree
+# $(1) database, $(2) report folder, $(3) 1 behind the clock tree,
+# $(4) SDC, $(5) placement or extracted
 define report_timing
 	mkdir -p $(2)
-	ODB_FILE=$(ORFS_RESULTS)/$(1).odb SDC_FILE=$(SYNTH_SDC) REPORT_DIR=$(2) CLOCK_TREE_BUILT=$(3) \
+	ODB_FILE=$(ORFS_RESULTS)/$(1).odb SDC_FILE=$(4) REPORT_DIR=$(2) CLOCK_TREE_BUILT=$(3) PARASITICS=$(5) \
 	PLATFORM_DIR=$(PLATFORM_DIR) PDK_ROOT=$(PDK_ROOT) $(TIMING_LIBS) \
 	    $(PNR_RUN) $(FLOW_DIR)/report_timing.tcl > $(2)/report.log 2>&1
+	@echo "== $(2)"
 	cat $(2)/summary.txt $(2)/classes.txt
 endef
 
-$(FLOW_BUILD)/reports/place/classes.txt: $(FLOW_BUILD)/placed.def $(FLOW_DIR)/report_timing.tcl
-	$(call report_timing,3_place,$(dir $@),0)
+$(FLOW_BUILD)/reports/place/classes.txt: $(FLOW_BUILD)/placed.def $(TIMING_SCRIPTS)
+	$(call report_timing,3_place,$(dir $@),0,$(SYNTH_SDC),placement)
 
-$(FLOW_BUILD)/reports/cts/classes.txt: $(FLOW_BUILD)/cts.def $(FLOW_DIR)/report_timing.tcl
-	$(call report_timing,4_cts,$(dir $@),1)
+$(FLOW_BUILD)/reports/cts/classes.txt: $(FLOW_BUILD)/cts.def $(TIMING_SCRIPTS)
+	$(call report_timing,4_cts,$(dir $@),1,$(SYNTH_SDC),placement)
+
+# After routing, each mode is timed at both corners on extracted wires.
+$(FLOW_BUILD)/reports/route/%/classes.txt: $(FINAL_DIR)/snipefly.gds $(TIMING_SCRIPTS) $(PROJECT_DIR)/constraints/%.sdc
+	$(call report_timing,6_final,$(dir $@),1,$(PROJECT_DIR)/constraints/$*.sdc,extracted)
 
 # --------------------------------------------------------------------------
 #  Pictures
 # --------------------------------------------------------------------------
 
 PICTURES = $(FLOW_BUILD)/pictures
+PICTURE  = PLATFORM_DIR=$(PLATFORM_DIR) PDK_ROOT=$(PDK_ROOT) QT_QPA_PLATFORM=offscreen
 
 .PHONY: pictures
-pictures: $(PICTURES)/placed_small.png
+pictures: $(PICTURES)/placed_small.png $(PICTURES)/routed_small.png $(PICTURES)/congestion.png
 
 # The viewer leaves out cells that come out under a pixel, so the small
-# picture is scaled down from the large one.
+# pictures are scaled down from the large ones.
 $(PICTURES)/placed.png: $(FLOW_BUILD)/placed.def $(FLOW_DIR)/picture.tcl
 	mkdir -p $(PICTURES)
-	DEF_FILE=$< PLATFORM_DIR=$(PLATFORM_DIR) PDK_ROOT=$(PDK_ROOT) QT_QPA_PLATFORM=offscreen \
-	IMAGE_FILE=$@ IMAGE_WIDTH=2000 \
+	DEF_FILE=$< IMAGE_FILE=$@ IMAGE_WIDTH=2000 LAYERS="" $(PICTURE) \
 	    openroad -exit -no_init $(FLOW_DIR)/picture.tcl > $(PICTURES)/placed.log 2>&1
 
-$(PICTURES)/placed_small.png: $(PICTURES)/placed.png
+# The routed picture shows the top signal layer over the cells.
+$(PICTURES)/routed.png: $(FINAL_DIR)/snipefly.gds $(FLOW_DIR)/picture.tcl
+	mkdir -p $(PICTURES)
+	DEF_FILE=$(FINAL_DIR)/snipefly.def IMAGE_FILE=$@ IMAGE_WIDTH=2000 LAYERS="Metal5" $(PICTURE) \
+	    openroad -exit -no_init $(FLOW_DIR)/picture.tcl > $(PICTURES)/routed.log 2>&1
+
+$(PICTURES)/%_small.png: $(PICTURES)/%.png
 	magick $< -resize 600x $@
+
+# Usage of each gcell edge from the global route's segments, blended over
+# the placement, with the gcells that the router reported over capacity
+# drawn white.
+GRT_REPORTS = $(ORFS_WORK)/reports/ihp-sg13g2/snipefly/base
+
+$(PICTURES)/congestion.png: $(FLOW_BUILD)/grt.def $(FLOW_DIR)/congestion.tcl
+	mkdir -p $(PICTURES)
+	DEF_FILE=$< SEGMENT_FILE=$(ORFS_RESULTS)/route.segments CONGESTION_FILE=$(GRT_REPORTS)/congestion.rpt \
+	IMAGE_FILE=$(PICTURES)/congestion_layout.png HEAT_FILE=$(PICTURES)/congestion_heat.ppm $(PICTURE) \
+	    openroad -exit -no_init $(FLOW_DIR)/congestion.tcl > $(PICTURES)/congestion.log 2>&1
+	grep '^Congestion:' $(PICTURES)/congestion.log
+	magick $(PICTURES)/congestion_heat.ppm -filter point \
+	    -resize $$(magick identify -format %wx%h! $(PICTURES)/congestion_layout.png) $(PICTURES)/congestion_heat.png
+	magick $(PICTURES)/congestion_layout.png $(PICTURES)/congestion_heat.png \
+	    -compose blend -define compose:args=55,45 -composite $@
 
 # --------------------------------------------------------------------------
 #  Floorplan and scan targets
@@ -130,7 +234,8 @@ check-floorplan: $(FLOW_BUILD)/placed.def
 	DEF_FILE=$< $(CHECK_FLOORPLAN) > $(FLOW_BUILD)/check_floorplan.log 2>&1; \
 	    status=$$?; grep -E '^(pass|MISS) |CHECK' $(FLOW_BUILD)/check_floorplan.log; exit $$status
 
-# The check must refuse a layout with afe_valid moved to the west edge.
+# The check must refuse a layout with afe_valid moved to the west edge,
+# and one with the 41st link of chain 3 cut.
 check-floorplan-negative: $(FLOW_BUILD)/placed.def
 	mkdir -p $(FLOW_BUILD)/negative
 	sed '/- afe_valid + NET/,/PLACED\|FIXED/ s/\(PLACED\|FIXED\) ( [0-9]* [0-9]* )/\1 ( 100 1000000 )/' \
@@ -139,3 +244,7 @@ check-floorplan-negative: $(FLOW_BUILD)/placed.def
 	    > $(FLOW_BUILD)/negative/check.log 2>&1; then \
 	    echo "check_floorplan passed a pin on the wrong edge"; exit 1; fi
 	grep -E '^MISS +pin sides .*afe_valid on \{west\}' $(FLOW_BUILD)/negative/check.log
+	flop=$$(awk '$$1 == 3 && $$2 == 40 { print $$3 }' $(GRT_REPORTS)/scan_chains.rpt); \
+	if CUT_SCAN_PIN=$$flop/SCD DEF_FILE=$< $(CHECK_FLOORPLAN) > $(FLOW_BUILD)/negative/chain.log 2>&1; then \
+	    echo "check_floorplan passed a cut scan chain"; exit 1; fi
+	grep -E '^MISS +scan chains .*chain 3 breaks' $(FLOW_BUILD)/negative/chain.log

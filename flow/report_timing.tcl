@@ -3,8 +3,14 @@
 # ==========================================================================
 #
 # Environment: ODB_FILE, SDC_FILE, REPORT_DIR, SLOW_LIB_FILES,
-# FAST_LIB_FILES, PLATFORM_DIR, and CLOCK_TREE_BUILT behind the tree. The
-# SDC is read as sign-off reads it, with the test pins held by case analysis.
+# FAST_LIB_FILES, PLATFORM_DIR, PDK_ROOT, CLOCK_TREE_BUILT behind the tree,
+# and PARASITICS (placement or extracted). The SDC is read as sign-off
+# reads it, with the test pins held by case analysis.
+
+set ::env(DESIGN_DIR) [file dirname [file normalize [info script]]]
+source $::env(DESIGN_DIR)/geometry.tcl
+source $::env(DESIGN_DIR)/parasitics.tcl
+source $::env(DESIGN_DIR)/sram_clocks.tcl
 
 define_corners slow fast
 foreach corner {slow fast} {
@@ -15,12 +21,18 @@ foreach corner {slow fast} {
 read_db $::env(ODB_FILE)
 unset -nocomplain ::env(SDC_TEST_PINS_FREE)
 set ::clock_tree_built [expr {[info exists ::env(CLOCK_TREE_BUILT)] && $::env(CLOCK_TREE_BUILT)}]
-read_sdc $::env(SDC_FILE)
-source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
-
+source $::env(DESIGN_DIR)/layer_rc.tcl
 file mkdir $::env(REPORT_DIR)
 set report $::env(REPORT_DIR)
+
+# Parasitics come before the SDC, whose port budgets count from the clock
+# arrivals that they give.
+if {[info exists ::env(PARASITICS)] && $::env(PARASITICS) eq "extracted"} {
+    extract_corners $report/parasitics
+} else {
+    estimate_parasitics -placement
+}
+read_sdc $::env(SDC_FILE)
 
 # --------------------------------------------------------------------------
 #  Whole design
@@ -34,7 +46,19 @@ foreach corner {slow fast} {
             [worst_slack -$side -scene $corner] [total_negative_slack -$side -scene $corner]]
     }
 }
+foreach check {max_slew max_capacitance max_fanout} {
+    with_output_to_variable text { report_check_types -$check -violators }
+    puts $summary [format "%-17s violators %d" $check [regexp -all -line {VIOLATED} $text]]
+}
 close $summary
+
+# --------------------------------------------------------------------------
+#  SRAM clock advance
+# --------------------------------------------------------------------------
+
+if {$::clock_tree_built} {
+    write_sram_clocks $report/sram_clocks.txt slow
+}
 
 # --------------------------------------------------------------------------
 #  Path classes

@@ -368,6 +368,114 @@ judge [expr {$ft_count == 194 && ![llength $ft_faults]}] "feed-through stages" \
     "$ft_count registers, [llength $ft_faults] beyond $edge_reach um of their edge"
 
 # --------------------------------------------------------------------------
+#  Scan chains
+# --------------------------------------------------------------------------
+
+# Chains 0 to 6 run on clk and chain 7 on reg_clk, and none may end on a
+# synchronizer's first stage. A negative run cuts the scan input pin named
+# in CUT_SCAN_PIN (INSTANCE/PIN) first.
+set chain_clocks {0 clk 1 clk 2 clk 3 clk 4 clk 5 clk 6 clk 7 reg_clk}
+set first_stages {*sync_stage1* *req_low_stage1*}
+if {[info exists ::env(CUT_SCAN_PIN)]} {
+    regexp {^(.*)/([^/]+)$} $::env(CUT_SCAN_PIN) -> cut_inst cut_pin
+    set victim [$block findInst $cut_inst]
+    if {$victim eq "NULL"} {
+        error "no instance $cut_inst to cut"
+    }
+    [$victim findITerm $cut_pin] disconnect
+}
+
+proc passes_through {inst} {
+    set name [[$inst getMaster] getName]
+    return [regexp {^sg13g2_(buf|dlygate4sd\d|antennanp)_?\d*$} $name]
+}
+
+# The scan input pins and the scan_out port that a net reaches through
+# buffers and delay cells.
+proc scan_loads {net} {
+    set found {}
+    set todo [list $net]
+    while {[llength $todo]} {
+        set net [lindex $todo 0]
+        set todo [lrange $todo 1 end]
+        foreach bterm [$net getBTerms] {
+            if {[string match scan_out* [$bterm getName]]} { lappend found [$bterm getName] }
+        }
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            set inst [$iterm getInst]
+            if {[[$iterm getMTerm] getName] eq "SCD"} {
+                lappend found $inst
+            } elseif {[passes_through $inst]} {
+                foreach output [$inst getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend todo [$output getNet] }
+                }
+            }
+        }
+    }
+    return $found
+}
+
+# The port that drives a clock pin, through the tree's buffers, inverters
+# and clock gates.
+proc clock_port {iterm} {
+    set net [$iterm getNet]
+    while {$net ne "NULL"} {
+        set bterm [lindex [$net getBTerms] 0]
+        if {$bterm ne ""} { return [$bterm getName] }
+        set driver ""
+        foreach candidate [$net getITerms] {
+            if {[$candidate isOutputSignal]} { set driver $candidate }
+        }
+        if {$driver eq ""} { return "" }
+        set inst [$driver getInst]
+        set input [$inst findITerm A]
+        if {$input eq "NULL"} { set input [$inst findITerm CLK] }
+        if {$input eq "NULL"} { return "" }
+        set net [$input getNet]
+    }
+    return ""
+}
+
+set chain_faults {}
+set chain_lengths {}
+set stitched 0
+dict for {chain clock} $chain_clocks {
+    set bterm [$block findBTerm "scan_in\[$chain\]"]
+    set loads [expr {$bterm eq "NULL" || [$bterm getNet] eq "NULL" ? {} : [scan_loads [$bterm getNet]]}]
+    set length 0
+    set last ""
+    set ended 0
+    while {[llength $loads] == 1} {
+        set load [lindex $loads 0]
+        if {$load eq "scan_out\[$chain\]"} {
+            set ended 1
+            break
+        }
+        if {[string match scan_out* $load] || [incr length] > [llength $cells]} break
+        if {[clock_port [$load findITerm CLK]] ne $clock} {
+            lappend chain_faults "chain $chain leaves $clock at [$load getName]"
+        }
+        set last $load
+        set q [[$load findITerm Q] getNet]
+        set loads [expr {$q eq "NULL" ? {} : [scan_loads $q]}]
+    }
+    if {!$ended} {
+        lappend chain_faults "chain $chain breaks after $length flops"
+    } elseif {$last ne ""} {
+        foreach pattern $first_stages {
+            if {[string match $pattern [$last getName]]} {
+                lappend chain_faults "chain $chain ends on [$last getName]"
+            }
+        }
+    }
+    lappend chain_lengths $length
+    incr stitched $length
+}
+judge [expr {![llength $chain_faults] && $stitched == $scan}] "scan chains" \
+    "lengths $chain_lengths, $stitched of $scan scan flip-flops[expr {[llength $chain_faults] ? ", [lindex $chain_faults 0]" : ""}]"
+
+# --------------------------------------------------------------------------
 #  Verdict
 # --------------------------------------------------------------------------
 
