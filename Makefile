@@ -27,9 +27,11 @@ signoff-bench:
 early: $(FLOW_BUILD)/placed.def
 	signoff run $(SIGNOFF_CFG) --early $(FLOW_BUILD)/placed.def -j 4 --out $(SIGNOFF_OUT)/early
 
-# The whole sign-off on the final layout.
-signoff:
-	signoff run $(SIGNOFF_CFG) -j 8 --out $(SIGNOFF_OUT)/full
+# The whole sign-off on the final layout, then the own checks that read its
+# results: scan shift, electromigration, clock tree and TopMetal layers.
+signoff: final views
+	signoff run $(SIGNOFF_CFG) -j 12 --out $(SIGNOFF_OUT)/full; status=$$?; \
+	$(MAKE) checks flow-gate || status=1; exit $$status
 
 # ----------------------------------------------------------------------------
 # Tests run on every landing
@@ -39,8 +41,8 @@ signoff:
 # routing with the checks on each stage's layout.
 test: model-check model-fault-check signoff-bench bench-groups bench-random xcheck xcheck-negative
 	$(MAKE) synth equiv-synth
-	$(MAKE) place check-floorplan check-floorplan-negative early checks-placed checks-negative
-	$(MAKE) final flow-gate flow-gate-negative equiv-final
+	$(MAKE) place check-floorplan check-floorplan-negative early checks-placed
+	$(MAKE) final flow-gate flow-gate-negative equiv-final scan-shift checks-negative
 
 # ----------------------------------------------------------------------------
 # Gate on the flow's last layout

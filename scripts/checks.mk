@@ -36,7 +36,7 @@ endef
 .PHONY: checks checks-placed checks-negative
 
 checks: scan-shift em-check clock-report no-topmetal2
-checks-placed: scan-shift clock-report-placed no-topmetal2-placed
+checks-placed: clock-report-placed no-topmetal2-placed
 checks-negative: scan-stitch-negative scan-shift-negative em-check-negative \
     clock-report-negative no-topmetal2-negative
 
@@ -44,12 +44,13 @@ checks-negative: scan-stitch-negative scan-shift-negative em-check-negative \
 #  Scan chains
 # --------------------------------------------------------------------------
 
-# Until the flow stitches its own chains, the chains are stitched here on
-# the flow's first global placement and repaired as the flow would.
+# The shift runs on the flow's final netlist with the chains that its
+# stitching reported. The stitch's own negative test restitches the first
+# global placement.
 SCAN_ODB     ?= $(FLOW_RESULTS)/3_3_place_gp.odb
 SCAN_SDC     ?= $(FLOW_RESULTS)/2_floorplan.sdc
-SCAN_NETLIST ?= $(DFT_BUILD)/scan/stitched.v
-SCAN_CHAINS  ?= $(DFT_BUILD)/scan/scan_chains.rpt
+SCAN_NETLIST ?= $(FLOW_BUILD)/final/snipefly.v
+SCAN_CHAINS  ?= $(FLOW_BUILD)/orfs/reports/ihp-sg13g2/snipefly/base/scan_chains.rpt
 
 SCAN_NETLIST_RUN = PLATFORM_DIR=$(PLATFORM_DIR) LIB_FILES="$(CHECK_LIBS_slow)" \
     ODB_FILE=$(SCAN_ODB) SDC_FILE=$(SCAN_SDC) STITCH_TCL=$(PROJECT_DIR)/flow/scan_stitch.tcl \
