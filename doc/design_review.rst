@@ -113,8 +113,9 @@ top-level testbench (``+test=NAME``) unless another check is named.
      - As finding 1: no register of one domain has the other domain's reset
        in its reset cone. The access strobe comes from registers cleared
        only with both resets.
-     - ``resets``: ``reg_rst_n`` alone during a decode and during register
-       traffic; sign-off ``crossings`` on the raw resets.
+     - ``resets`` and ``reset_sweep``: ``reg_rst_n`` alone during a decode
+       and in each cycle of a register transfer; sign-off ``crossings`` on
+       the raw resets.
    * - 11
      - A register write held across ``rst_n`` is issued again after the
        reset, at the window's reset address, and overwrites an unrelated
@@ -133,7 +134,8 @@ top-level testbench (``+test=NAME``) unless another check is named.
      - Defined as a gather index, m[j] = x(ORDER[o][j]), the inverse of the
        drive sequence (block interface, section 3.2).
      - Model check with orders that are not their own inverse, and a check
-       that the reversed reading fails; ``panel`` drives every order.
+       that the reversed reading fails; ``panel`` drives every order and
+       ``datapath`` brings every buffer entry to every tap position.
    * - 13
      - A lossless scan period of 2,850 cycles is shorter than the 2,880-cycle
        decode, so losses recur at the stated period.
@@ -148,4 +150,6 @@ top-level testbench (``+test=NAME``) unless another check is named.
      - medium
      - Each coefficient bank access pauses the array for one cycle. Writes
        to a set, order table or shift in use are rejected and flagged.
-     - ``regs``: accesses during a decode, rejected writes to sets in use.
+     - ``regs``: accesses during a decode; ``datapath``: coefficient
+       writes into both sets in use are refused and leave the words
+       unchanged.
