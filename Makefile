@@ -64,7 +64,8 @@ flow-gate: $(FLOW_BUILD)/final/snipefly.gds
 	$(GATE_RUN) > $(GATE_DIR)/gate.log 2>&1 || { tail -20 $(GATE_DIR)/gate.log; exit 1; }
 	python3 scripts/flow_gate.py --gate-log $(GATE_DIR)/gate.log \
 	    --metrics $(ORFS_WORK)/logs/ihp-sg13g2/snipefly/base/6_report.json \
-	    --drc $(GATE_REPORTS)/5_route_drc.rpt $(GATE_REPORTS)/eco_route_drc.rpt
+	    --drc $(GATE_REPORTS)/5_route_drc.rpt $(GATE_REPORTS)/eco_route_drc.rpt \
+	    --grt-log $(ORFS_WORK)/logs/ihp-sg13g2/snipefly/base/5_1_grt.log
 
 # Each deliberate fault must fail the gate
 flow-gate-negative: $(FLOW_BUILD)/final/snipefly.gds
@@ -74,6 +75,7 @@ flow-gate-negative: $(FLOW_BUILD)/final/snipefly.gds
 	    if python3 scripts/flow_gate.py --gate-log $(GATE_DIR)/bad_$$fault.log \
 	        --metrics $(ORFS_WORK)/logs/ihp-sg13g2/snipefly/base/6_report.json \
 	        --drc $(GATE_REPORTS)/5_route_drc.rpt $(GATE_REPORTS)/eco_route_drc.rpt \
+	        --grt-log $(ORFS_WORK)/logs/ihp-sg13g2/snipefly/base/5_1_grt.log \
 	        > $(GATE_DIR)/bad_$$fault.txt; then \
 	        echo "FLOW GATE NEGATIVE FAIL: $$fault was not caught"; exit 1; \
 	    fi; \

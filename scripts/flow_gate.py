@@ -42,11 +42,24 @@ def router_violations(paths):
     return count
 
 
+def global_route_overflow(path):
+    overflow = None
+    with open(path) as handle:
+        for line in handle:
+            match = re.match(r"^Total\s+\d+\s+\d+\s+[\d.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)", line)
+            if match:
+                overflow = int(match.group(1))
+    if overflow is None:
+        raise RuntimeError(f"{path}: no overflow total")
+    return overflow
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--gate-log", required=True)
     parser.add_argument("--metrics", required=True)
     parser.add_argument("--drc", nargs="+", required=True)
+    parser.add_argument("--grt-log", required=True)
     parser.add_argument("--pending", default="signoff/pending")
     args = parser.parse_args()
 
@@ -57,6 +70,7 @@ def main():
         setup = float(metrics["finish__timing__setup__ws"])
         hold = float(metrics["finish__timing__hold__ws"])
         figures["router_violations"] = router_violations(args.drc)
+        figures["overflow"] = global_route_overflow(args.grt_log)
         allowed = pending_keys(args.pending)
     except (OSError, KeyError, ValueError, RuntimeError) as error:
         print(f"FLOW GATE FAIL: {error}")
@@ -64,17 +78,18 @@ def main():
 
     # Each item: figure, value, passes, pending key
     items = [
-        ("illegal macros", figures["illegal_macros"], figures["illegal_macros"] == 0, "flow:macros"),
+        ("illegal macros", figures["illegal_macros"], figures["illegal_macros"] == 0, "flow-macros"),
         ("unconnected supply pins", figures["unconnected_supply_pins"],
-         figures["unconnected_supply_pins"] == 0, "flow:supply"),
-        ("unrouted nets", figures["unrouted_nets"], figures["unrouted_nets"] == 0, "flow:routing"),
+         figures["unconnected_supply_pins"] == 0, "flow-supply"),
+        ("unrouted nets", figures["unrouted_nets"], figures["unrouted_nets"] == 0, "flow-routing"),
+        ("global-route overflow", figures["overflow"], figures["overflow"] == 0, "flow-overflow"),
         ("router violations", figures["router_violations"],
-         figures["router_violations"] == 0, "flow:drc"),
-        ("setup slack (ns)", setup, setup >= 0.0, "flow:setup"),
-        ("hold slack (ns)", hold, hold >= 0.0, "flow:hold"),
+         figures["router_violations"] == 0, "flow-drc"),
+        ("setup slack (ns)", setup, setup >= 0.0, "flow-setup"),
+        ("hold slack (ns)", hold, hold >= 0.0, "flow-hold"),
     ]
     if figures.get("macros_checked", 0) == 0:
-        items.append(("macros found", 0, False, "flow:macros"))
+        items.append(("macros found", 0, False, "flow-macros"))
 
     failed = 0
     for name, value, passes, key in items:
