@@ -358,3 +358,13 @@ Figure                           Run                   Goal
 The sustained workload sends one sample beat every six cycles (a scan every
 2,886 cycles) with ``dlt_ready`` high and the baseline update on, and gives
 the activity for power.
+
+8. Status of the RTL
+====================
+
+The RTL is frozen at commit 65c4710. A later change to it needs a reason
+from a report, a review or a failing test, recorded with the change.
+
+The block is one flat level, so timing across a hierarchy of hardened
+partitions does not apply. Its timing is judged flat by the sign-off
+command, with the SRAMs by their Liberty views.
