@@ -50,7 +50,9 @@ if {$break_kind eq "macro"} {
     foreach inst [$block getInsts] {
         if {[[$inst getMaster] isBlock]} {
             set box [$inst getBBox]
+            $inst setPlacementStatus PLACED
             $inst setLocation [expr {[$box xMin] + 1}] [$box yMin]
+            $inst setPlacementStatus FIRM
             break
         }
     }
