@@ -23,10 +23,13 @@ Timing, fast        ``snipefly_fast.lib``            fast_1p32V_m40C, written al
 Netlist             ``snipefly.v``                   final netlist, with scan
 Parasitics          ``snipefly_slow.spef``,          extracted at each corner
                     ``snipefly_fast.spef``
-Constraints         ``func.sdc``, ``shift.sdc``      one file for each mode
+Constraints         ``snipefly_func.sdc``,           one file for each mode
+                    ``snipefly_shift.sdc``
 ==================  ===============================  ===========================================
 
-Each timing view is written in a session with its own corner alone, because
+The SPEF files are the nominal extraction with the capacitance scaled by
+1.12 and 0.88, as the sign-off command does. Each timing view is written
+in a session with its own corner alone, because
 with several corners loaded the fast view takes the slow clock-to-output and
 hides hold misses at the chip level.
 
