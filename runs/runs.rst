@@ -23,6 +23,7 @@ R03    r02_placement.rst                clock tree  +0.351     0         +0.100 
 R04    r03_routing.rst                  routed      -0.046     -0.055    +0.077     54        0       1,669,400
 R05    r03_routing.rst                  routed      -0.004     -0.005    +0.082     114       0       1,658,400
 R06    r03_routing.rst                  routed      +0.047     0         +0.082     114       0       1,658,400
+R07    r07_signoff.rst                  sign-off    +0.047     0         +0.082     114       0       1,658,310
 =====  ===============================  ==========  =========  ========  =========  ========  ======  ===============
 
 Routed figures are those of the sign-off command's timing and layout
