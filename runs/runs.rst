@@ -30,3 +30,7 @@ Routed figures are those of the sign-off command's timing and layout
 groups (extracted parasitics, every mode and corner). Hold at placement is read with ideal clocks, so the SRAM inputs show the
 hold that the clock tree and its repair then fix. The overflow of R02 is
 that of a trial global route of the placed design.
+
+The testbench, coverage and mutant runs are recorded apart, in
+``v01_bench_and_mutants.rst``. The sign-off command writes its recorded
+figures to ``signoff.csv``.
