@@ -21,8 +21,11 @@ module sf_coef_store #(
     output reg                  port_rvalid,
     output reg  [63:0]          port_rdata,
 
+    // group operand registers
+    input  wire [GROUPS*128-1:0] group_coef,
+    output reg  [GROUPS-1:0]    group_read,
+
     // banks
-    input  wire [GROUPS*128-1:0] bank_dout,
     output reg  [2*GROUPS-1:0]  bank_enable,
     output reg  [2*GROUPS-1:0]  bank_write,
     output reg  [2*GROUPS-1:0]  bank_read,
@@ -32,10 +35,11 @@ module sf_coef_store #(
 
     localparam BANKS = 2 * GROUPS;
 
-    reg  [2:0] read_pipe;
-    reg  [8:0] read_bank_pipe;
+    reg  [3:0]  read_pipe;
+    reg  [11:0] read_bank_pipe;
 
     integer bank;
+    integer group;
 
     // The sequencer holds off its issue in a port cycle, so the two never
     // meet on a bank.
@@ -72,16 +76,23 @@ module sf_coef_store #(
         end
     end
 
-    // window read: address register, macro, read register, then this mux
+    // window read: address register, macro, read register, group operand
+    // register, then this mux
+    // The word reaches the operand register only through the group's gated
+    // clock, so the gate of the bank's group is opened for that edge.
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            read_pipe      <= 3'd0;
-            read_bank_pipe <= 9'd0;
+            read_pipe      <= 4'd0;
+            read_bank_pipe <= 12'd0;
+            group_read     <= {GROUPS{1'b0}};
             port_rvalid    <= 1'b0;
         end else begin
-            read_pipe      <= {read_pipe[1:0], port_req & ~port_write};
-            read_bank_pipe <= {read_bank_pipe[5:0], port_bank};
-            port_rvalid    <= read_pipe[2];
+            read_pipe      <= {read_pipe[2:0], port_req & ~port_write};
+            read_bank_pipe <= {read_bank_pipe[8:0], port_bank};
+            for (group = 0; group < GROUPS; group = group + 1) begin
+                group_read[group] <= read_pipe[0] & (read_bank_pipe[2:1] == group[1:0]);
+            end
+            port_rvalid    <= read_pipe[3];
         end
     end
 
@@ -90,14 +101,14 @@ module sf_coef_store #(
     always @(*) begin
         read_select = 64'd0;
         for (bank = 0; bank < BANKS; bank = bank + 1) begin
-            if (read_bank_pipe[8:6] == bank[2:0]) begin
-                read_select = read_select | bank_dout[bank*64 +: 64];
+            if (read_bank_pipe[11:9] == bank[2:0]) begin
+                read_select = read_select | group_coef[bank*64 +: 64];
             end
         end
     end
 
     always @(posedge clk) begin
-        if (read_pipe[2]) begin
+        if (read_pipe[3]) begin
             port_rdata <= read_select;
         end
     end

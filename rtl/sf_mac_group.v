@@ -19,6 +19,10 @@ module sf_mac_group (
     input  wire [63:0]  coef_high,
     input  wire [127:0] taps,
 
+    // register window
+    input  wire         port_read,
+    output wire [127:0] port_coef,
+
     // result
     output reg          out_valid,
     output reg  [15:0]  out_value
@@ -44,12 +48,14 @@ module sf_mac_group (
                    | acc_valid | round_valid | out_valid;
 
     // The gate stays open in reset, so the group's own registers see clock
-    // edges and clear even where the reset was low from power-up.
+    // edges and clear even where the reset was low from power-up. A window
+    // read of one of the group's banks opens it for the edge at which the
+    // word reaches op_coef.
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             clock_enable <= 1'b1;
         end else begin
-            clock_enable <= next_valid | pipe_busy;
+            clock_enable <= next_valid | pipe_busy | port_read;
         end
     end
 
@@ -138,6 +144,8 @@ module sf_mac_group (
         op_coef <= {coef_high, coef_low};
         op_tap  <= taps;
     end
+
+    assign port_coef = op_coef;
 
     // ========================================================================
     // C3 and C4: multiply in two halves of the tap

@@ -385,6 +385,8 @@ module snipefly #(
     wire [BANKS*9-1:0]  coef_addr;
     wire [63:0]         coef_wdata;
     wire [BANKS*64-1:0] coef_dout;
+    wire [BANKS*64-1:0] group_coef;
+    wire [GROUPS-1:0]   group_read;
 
     sf_coef_store #(
         .GROUPS (GROUPS)
@@ -400,7 +402,8 @@ module snipefly #(
         .port_wdata  (coef_port_wdata),
         .port_rvalid (coef_port_rvalid),
         .port_rdata  (coef_port_rdata),
-        .bank_dout   (coef_dout),
+        .group_coef  (group_coef),
+        .group_read  (group_read),
         .bank_enable (coef_enable),
         .bank_write  (coef_write),
         .bank_read   (coef_read),
@@ -484,6 +487,8 @@ module snipefly #(
                 .coef_low   (coef_dout[(2*group)*64 +: 64]),
                 .coef_high  (coef_dout[(2*group+1)*64 +: 64]),
                 .taps       (taps),
+                .port_read  (group_read[group]),
+                .port_coef  (group_coef[group*128 +: 128]),
                 .out_valid  (group_valid[group]),
                 .out_value  (group_values[group*16 +: 16])
             );
