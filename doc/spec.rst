@@ -363,7 +363,10 @@ the activity for power.
 ====================
 
 The RTL is frozen at commit 65c4710. A later change to it needs a reason
-from a report, a review or a failing test, recorded with the change.
+from a report, a review or a failing test, recorded with the change. One
+change has been made since: the coefficient read-back from the groups'
+operand registers (commit a180c34), for the global-route overflow of run
+R06, recorded in run R08.
 
 The block is one flat level, so timing across a hierarchy of hardened
 partitions does not apply. Its timing is judged flat by the sign-off

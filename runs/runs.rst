@@ -24,6 +24,7 @@ R04    r03_routing.rst                  routed      -0.046     -0.055    +0.077 
 R05    r03_routing.rst                  routed      -0.004     -0.005    +0.082     114       0       1,658,400
 R06    r03_routing.rst                  routed      +0.047     0         +0.082     114       0       1,658,400
 R07    r07_signoff.rst                  sign-off    +0.047     0         +0.082     114       0       1,658,310
+R08    r08_readback.rst                 sign-off    +0.089     0         +0.074     26        0       1,664,900
 =====  ===============================  ==========  =========  ========  =========  ========  ======  ===============
 
 Routed figures are those of the sign-off command's timing and layout
