@@ -65,3 +65,11 @@ visible effect found) and the crossing reset that never asserts
 (``snipefly.v``, benign from any consistent start). Four control survivors
 remain and are thought to be equivalent or invisible at the ports: see the
 testbench notes.
+
+4. On the RTL of run R08
+========================
+
+The whole sign-off run of R08 repeated these checks on the RTL of commit
+a180c34: all eleven runs pass, 28 of 30 mutants over all modules and 16 of
+20 in control logic are caught, with the same survivors, and line and
+branch coverage are 99.8% and 99.1%.
