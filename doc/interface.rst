@@ -126,6 +126,12 @@ with h = 2^(SHIFT[s]-1) for SHIFT[s] > 0 and h = 0 otherwise. The right
 shift is arithmetic, so a tie rounds up (towards plus infinity). ``sat16``
 limits to -32,768 and +32,767.
 
+An output is clipped when ``sat16`` changes y here, that is when
+(acc[i] + h) >>> SHIFT[s] lies outside -32,768 to +32,767. Each clipped
+output of a decoded scan sets ``STATUS.CLIPPED`` and adds one to
+``CLIP_COUNT`` (section 5.2). The saturation of the delta (section 3.3) is
+not counted. Release 1.0 has neither.
+
 3.2 Step-order table
 --------------------
 
@@ -227,19 +233,20 @@ ignores writes. Bits not listed read 0.
 ===========  ====================  ======  ==========================================================
 Address      Name                  Access  Contents
 ===========  ====================  ======  ==========================================================
-0x000        ``ID``                RO      [31:16] 0x5F1D, [11:8] MAX_SETS, [3:0] GROUPS
+0x000        ``ID``                RO      [31:16] 0x5F1D, [11:8] MAX_SETS, [7:4] REVISION, [3:0] GROUPS
 0x001        ``CTRL``              RW      [0] ENABLE, [1] UPDATE
 0x002        ``THRESH``            RW      [15:0] LEVEL, [18:16] SHIFT
 0x003        ``STATUS``            W1C/RO  sticky: [0] OVERRUN, [1] BAD_HEADER, [2] TRUNCATED,
-                                           [3] STRAY, [4] REJECTED, [5] PORT_ABORT;
+                                           [3] STRAY, [4] REJECTED, [5] PORT_ABORT, [6] CLIPPED;
                                            state: [8] DECODING, [9] RAW0_BUSY, [10] RAW1_BUSY
-0x004        ``IRQ_ENABLE``        RW      [5:0], one bit for each sticky bit of STATUS
+0x004        ``IRQ_ENABLE``        RW      [6:0], one bit for each sticky bit of STATUS
 0x005        ``SCAN_COUNT``        RC      scans decoded
 0x006        ``OVERRUN_COUNT``     RC      scans dropped for want of a raw bank
 0x007        ``BAD_HEADER_COUNT``  RC      scans dropped for a bad index
 0x008        ``TRUNC_COUNT``       RC      scans cut short
 0x009        ``COEF_BUSY``         RC      cycles with every coefficient bank read
 0x00A        ``COEF_SPAN``         RC      cycles from each scan's first to last coefficient read
+0x00B        ``CLIP_COUNT``        RC      clipped outputs of decoded scans
 0x010-0x017  ``SET_SHIFT[s]``      RW      [4:0] output shift of set s
 0x020        ``COEF_ADDR``         RW      [11:9] bank, [8:0] word
 0x021        ``COEF_DATA_LO``      RW      coefficient window, bits 31:0
@@ -257,6 +264,13 @@ bits wide, wraps, and is cleared by a write of any value. A write to either
 ``rp_irq`` is high while any sticky bit of ``STATUS`` is set with its bit of
 ``IRQ_ENABLE``. Entries j = 48 to 63 of each order table read 0 and ignore
 writes.
+
+``ID.REVISION`` reads 1 in release 1.1; release 1.0 lists no such field and
+reads 0 there. ``STATUS.CLIPPED`` is set, and ``CLIP_COUNT`` counts, as
+section 3.1 defines: one count for each clipped output, up to G in one
+cycle. Both follow the output's saturation by two ``clk`` cycles, so a
+register read that is requested after the scan's last delta word has left
+sees the whole scan.
 
 ``COEF_BUSY`` counts the cycles in which all 2G coefficient banks are read
 for the decode. ``COEF_SPAN`` counts, for each scan, the cycles from its

@@ -514,10 +514,22 @@ the activity for power.
 ====================
 
 The RTL is frozen at commit 65c4710. A later change to it needs a reason
-from a report, a review or a failing test, recorded with the change. One
-change has been made since: the coefficient read-back from the groups'
-operand registers (commit a180c34), for the global-route overflow of run
-R06, recorded in run R08.
+from a report, a review or a failing test, recorded with the change. The
+changes since then are listed below.
+
+=======  ==========================================================  ==================================================
+Release  Change                                                      Reason
+=======  ==========================================================  ==================================================
+1.0      coefficient read-back from the groups' operand registers    global-route overflow of run R06 (run R08)
+         (commit a180c34)
+1.1      ``STATUS.CLIPPED``, ``IRQ_ENABLE[6]``, ``CLIP_COUNT`` and   change request: firmware tunes each set's
+         ``ID.REVISION`` (interface, sections 3.1 and 5.2)           ``SET_SHIFT[s]`` and needs to know when decoded
+                                                                     outputs clip
+=======  ==========================================================  ==================================================
+
+Release 1.0 keeps its own copy of the RTL in ``release/1.0/rtl``, from which
+its layout is rebuilt. Release 1.1 is made from that layout by a functional
+ECO (section 9), not by a new layout from the RTL.
 
 The block is one flat level, so timing across a hierarchy of hardened
 partitions does not apply. Its timing is judged flat by the sign-off

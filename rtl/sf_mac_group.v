@@ -25,7 +25,8 @@ module sf_mac_group (
 
     // result
     output reg          out_valid,
-    output reg  [15:0]  out_value
+    output reg  [15:0]  out_value,
+    output reg          out_clip
 );
 
     localparam TAPS = 8;
@@ -228,6 +229,8 @@ module sf_mac_group (
     // C8: shift and saturate
     // ========================================================================
 
+    // out_clip is high with an output that the saturation changed
+    // (release 1.1).
     wire signed [40:0] shifted = rounded >>> round_shift;
     wire               too_high = ~shifted[40] & (|shifted[39:15]);
     wire               too_low  = shifted[40] & ~(&shifted[39:15]);
@@ -240,6 +243,7 @@ module sf_mac_group (
         end else begin
             out_value <= shifted[15:0];
         end
+        out_clip <= too_high | too_low;
     end
 
 endmodule

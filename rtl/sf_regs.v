@@ -34,6 +34,7 @@ module sf_regs #(
     input  wire          event_scan_done,
     input  wire          event_coef_busy,
     input  wire          event_coef_span,
+    input  wire [GROUPS-1:0] event_clip,
 
     // decode state
     input  wire [7:0]    set_in_use,
@@ -64,7 +65,8 @@ module sf_regs #(
     localparam MAX_SETS = 512 / WORDS;
     localparam BANKS    = 2 * GROUPS;
 
-    localparam [15:0] ID_CODE = 16'h5F1D;
+    localparam [15:0] ID_CODE  = 16'h5F1D;
+    localparam [3:0]  REVISION = 4'd1;
 
     localparam ACCESS_IDLE   = 3'd0;
     localparam ACCESS_DECODE = 3'd1;
@@ -94,7 +96,8 @@ module sf_regs #(
     localparam SEL_BASE_LO   = 16;
     localparam SEL_BASE_HI   = 17;
     localparam SEL_ORDER     = 18;
-    localparam SELECTS       = 19;
+    localparam SEL_CLIPS     = 19;
+    localparam SELECTS       = 20;
 
     // ========================================================================
     // Registers
@@ -109,14 +112,16 @@ module sf_regs #(
     reg          coef_word_busy;
     reg          coef_bank_valid;
 
-    reg  [5:0]   status_sticky;
-    reg  [5:0]   irq_enable;
+    reg  [6:0]   status_sticky;
+    reg  [6:0]   irq_enable;
     reg  [31:0]  scan_count;
     reg  [31:0]  overrun_count;
     reg  [31:0]  bad_header_count;
     reg  [31:0]  trunc_count;
     reg  [31:0]  coef_busy_count;
     reg  [31:0]  coef_span_count;
+    reg  [GROUPS-1:0] clip_seen;
+    reg  [31:0]  clip_count;
     reg  [11:0]  coef_addr;
     reg  [31:0]  coef_stage_lo;
     reg  [31:0]  coef_read_hi;
@@ -263,17 +268,18 @@ module sf_regs #(
 
     always @(*) begin
         case (access_addr)
-            10'h000: read_next = {ID_CODE, 4'd0, MAX_SETS[3:0], 4'd0, GROUPS[3:0]};
+            10'h000: read_next = {ID_CODE, 4'd0, MAX_SETS[3:0], REVISION, GROUPS[3:0]};
             10'h001: read_next = {30'd0, ctrl_update, ctrl_enable};
             10'h002: read_next = {13'd0, thresh_shift, thresh_level};
-            10'h003: read_next = {21'd0, raw_busy, decoding, 2'd0, status_sticky};
-            10'h004: read_next = {26'd0, irq_enable};
+            10'h003: read_next = {21'd0, raw_busy, decoding, 1'd0, status_sticky};
+            10'h004: read_next = {25'd0, irq_enable};
             10'h005: read_next = scan_count;
             10'h006: read_next = overrun_count;
             10'h007: read_next = bad_header_count;
             10'h008: read_next = trunc_count;
             10'h009: read_next = coef_busy_count;
             10'h00A: read_next = coef_span_count;
+            10'h00B: read_next = clip_count;
             10'h010: read_next = {27'd0, set_shift_flat[4:0]};
             10'h011: read_next = {27'd0, set_shift_flat[9:5]};
             10'h012: read_next = {27'd0, set_shift_flat[14:10]};
@@ -339,6 +345,7 @@ module sf_regs #(
             select[SEL_BASE_LO]   <= (access_addr == 10'h025);
             select[SEL_BASE_HI]   <= (access_addr == 10'h026);
             select[SEL_ORDER]     <= access_addr[9];
+            select[SEL_CLIPS]     <= (access_addr == 10'h00B);
             read_register         <= read_next;
             read_order            <= order_next;
             shift_busy            <= set_in_use[shift_index];
@@ -358,7 +365,7 @@ module sf_regs #(
             ctrl_update  <= 1'b0;
             thresh_level <= 16'd0;
             thresh_shift <= 3'd0;
-            irq_enable   <= 6'd0;
+            irq_enable   <= 7'd0;
         end else if (write_op) begin
             if (select[SEL_CTRL]) begin
                 ctrl_enable <= access_wdata[0];
@@ -369,7 +376,7 @@ module sf_regs #(
                 thresh_shift <= access_wdata[18:16];
             end
             if (select[SEL_IRQ]) begin
-                irq_enable <= access_wdata[5:0];
+                irq_enable <= access_wdata[6:0];
             end
         end
     end
@@ -378,18 +385,21 @@ module sf_regs #(
     // Status and interrupt
     // ========================================================================
 
-    wire [5:0] status_set = {access_start & access_abort,
+    // Clipped outputs are taken one cycle after the groups give them, and
+    // set CLIPPED and count in CLIP_COUNT (release 1.1).
+    wire [6:0] status_set = {|clip_seen,
+                             access_start & access_abort,
                              set_rejected,
                              event_stray,
                              event_truncated,
                              event_bad_header,
                              event_overrun};
 
-    wire [5:0] status_clear = (write_op & select[SEL_STATUS]) ? access_wdata[5:0] : 6'd0;
+    wire [6:0] status_clear = (write_op & select[SEL_STATUS]) ? access_wdata[6:0] : 7'd0;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            status_sticky <= 6'd0;
+            status_sticky <= 7'd0;
             irq_level     <= 1'b0;
         end else begin
             status_sticky <= (status_sticky & ~status_clear) | status_set;
@@ -406,6 +416,18 @@ module sf_regs #(
     wire clear_bads     = write_op & select[SEL_BADS];
     wire clear_truncs   = write_op & select[SEL_TRUNCS];
     wire clear_busy     = write_op & (select[SEL_BUSY] | select[SEL_SPAN]);
+    wire clear_clips    = write_op & select[SEL_CLIPS];
+
+    // Clipped outputs of one batch, at most GROUPS.
+    reg  [2:0] clips;
+    integer    clip_group;
+
+    always @(*) begin
+        clips = 3'd0;
+        for (clip_group = 0; clip_group < GROUPS; clip_group = clip_group + 1) begin
+            clips = clips + {2'd0, clip_seen[clip_group]};
+        end
+    end
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -415,6 +437,8 @@ module sf_regs #(
             trunc_count      <= 32'd0;
             coef_busy_count  <= 32'd0;
             coef_span_count  <= 32'd0;
+            clip_seen        <= {GROUPS{1'b0}};
+            clip_count       <= 32'd0;
         end else begin
             scan_count       <= (clear_scans    ? 32'd0 : scan_count)       + {31'd0, event_scan_done};
             overrun_count    <= (clear_overruns ? 32'd0 : overrun_count)    + {31'd0, event_overrun};
@@ -422,6 +446,8 @@ module sf_regs #(
             trunc_count      <= (clear_truncs   ? 32'd0 : trunc_count)      + {31'd0, event_truncated};
             coef_busy_count  <= (clear_busy     ? 32'd0 : coef_busy_count)  + {31'd0, event_coef_busy};
             coef_span_count  <= (clear_busy     ? 32'd0 : coef_span_count)  + {31'd0, event_coef_span};
+            clip_seen        <= event_clip;
+            clip_count       <= (clear_clips    ? 32'd0 : clip_count)       + {29'd0, clips};
         end
     end
 

@@ -129,6 +129,8 @@ module snipefly #(
     wire          event_scan_done;
     wire          event_coef_busy;
     wire          event_coef_span;
+    wire [GROUPS-1:0] group_valid;
+    wire [GROUPS-1:0] group_clip;
     wire [7:0]    set_in_use;
     wire [7:0]    order_in_use;
     wire          decoding;
@@ -201,6 +203,7 @@ module snipefly #(
         .event_scan_done  (event_scan_done),
         .event_coef_busy  (event_coef_busy),
         .event_coef_span  (event_coef_span),
+        .event_clip       (group_valid & group_clip),
         .set_in_use       (set_in_use),
         .order_in_use     (order_in_use),
         .decoding         (decoding),
@@ -468,7 +471,6 @@ module snipefly #(
     // Multiply-reduce groups
     // ========================================================================
 
-    wire [GROUPS-1:0]    group_valid;
     wire [GROUPS*16-1:0] group_values;
 
     genvar group;
@@ -490,7 +492,8 @@ module snipefly #(
                 .port_read  (group_read[group]),
                 .port_coef  (group_coef[group*128 +: 128]),
                 .out_valid  (group_valid[group]),
-                .out_value  (group_values[group*16 +: 16])
+                .out_value  (group_values[group*16 +: 16]),
+                .out_clip   (group_clip[group])
             );
         end
     endgenerate
