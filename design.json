@@ -63,10 +63,10 @@
       "+test=datapath",
       "+test=malformed",
       "+test=regs",
-      "+test=resets",
+      "+test=resets,feedthrough",
       "+test=reset_sweep",
       "+test=aligned",
-      "+test=feedthrough"
+      "+test=clip"
     ]
   },
   "spec": "doc/spec.rst",

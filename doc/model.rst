@@ -102,6 +102,12 @@ arithmetic shift, saturates, subtracts the baseline in 17 bits and updates
 the baseline as the interface states. Order entries from 48 to 63 give a zero
 tap.
 
+The decode also marks each clipped output, where the shifted sum lies
+outside -32,768 to +32,767 before ``sat16``, with its sign. The saturation of
+the delta is not marked. The case writer stores the number of outputs
+clipped high and low of every scan, which is what ``CLIP_COUNT`` adds for
+that scan.
+
 2. Validation before use
 ========================
 
@@ -127,7 +133,8 @@ Panel recovery, largest error over all 56 pairs             1 LSB      0 LSB
 Bit-true against float64 pinv, panel                        1 LSB      0.000 LSB
 Bit-true against float64 pinv, panel with +-8 LSB noise     1 LSB      0.506 LSB
 Baselines changed with ``LEVEL`` at 0 and ``UPDATE`` at 1   0          0
-Hand-worked rounding and baseline cases                     21 of 21   21 of 21
+Clipped outputs of the panel at the stored shifts           0          0
+Hand-worked rounding, clip and baseline cases               25 of 25   25 of 25
 Beat and line word layout, bit by bit                       exact      exact
 Reversed table, smallest error over 5 orders x 7 sets       above 1    76 LSB
 Condition number of every set                               10         6.00
@@ -137,9 +144,10 @@ Orders that are not their own inverse                       4          5
 
 The hand-worked cases are typed in from the rules of the interface, not
 computed by the model. They cover ties of both signs, shift 0, saturation at
-both ends, the two saturation cases of the baseline unit, \|d\| of 65,535 at
-full-scale ``LEVEL``, ``LEVEL`` at and just above \|d\|, ``SHIFT`` values of
-0 and 7, and ``UPDATE`` at 0.
+both ends with the clip mark just inside and just outside each rail, the two
+saturation cases of the baseline unit, \|d\| of 65,535 at full-scale
+``LEVEL``, ``LEVEL`` at and just above \|d\|, ``SHIFT`` values of 0 and 7,
+and ``UPDATE`` at 0.
 
 The panel decodes to whole numbers, so its float comparison is exact. The
 noisy comparison shows the rounding, at half an LSB plus the coefficient
@@ -149,7 +157,7 @@ error.
 ===============
 
 Every check above has been seen to fail. ``make model-fault-check`` repeats
-the first two faults below and passes only when each faulty run ends with
+the first three faults below and passes only when each faulty run ends with
 the check's own FAIL verdict. The two model faults were made by hand in
 copies of the model under ``build/model``.
 
@@ -162,6 +170,8 @@ Set 0, C[10][5] sign flipped (-21,845 to +21,845),   panel error 36 LSB on all 8
 ``--fault 0,10,5,43690``                             17 failed checks
 One expected delta word changed in a copy of the     1 mismatched word, case check fails
 cases (workload, scan 1)
+Clip count of clip scenario scan 3 set to 0 in a     1 mismatched clip count, case check fails
+copy of the cases
 Outputs truncated instead of rounded (h = 0)         panel error 1 LSB (within the limit), 4
                                                      hand-worked cases and the noisy float
                                                      comparison of set 6 (1.006 LSB) fail
@@ -178,14 +188,29 @@ hand-worked cases do.
 ``make cases`` runs the model check first and writes the test cases only if
 it passes. The cases are described in "Snipefly-TDEC test cases". The panel
 scenario is compared with the chosen panel once more as it is written (0 LSB).
+The clipped outputs of each scenario are listed below, high and low, scan by
+scan.
+
+================  ============================================================
+Scenario          Clipped outputs
+================  ============================================================
+``panel``         none
+``workload``      none
+``baseline``      2 high and 2 low in every scan
+``backpressure``  none
+``lossless``      none
+``clip``          +10/-5 at shift 13, none at 20, +1075/-707 at 0, +1/-0 and
+                  +0/-1 at 13
+================  ============================================================
 
 ``model/check_cases.py`` then decodes every scenario again from the written
 files alone. It is a plain integer decoder, separate from the model's code,
 and it reads the coefficients back through the bank word layout of
-"Snipefly-TDEC block interface", section 5.3, at G = 4. All 4,032 set words
-are filled with four lanes each, and every scenario decodes to its expected
-words and final baselines with no mismatch. The whole target takes about
-10 s.
+"Snipefly-TDEC block interface", section 5.3, at G = 4. It decodes each scan
+at the shift given in the scenario's clip file and counts the clipped
+outputs itself. All 4,032 set words are filled with four lanes each, and
+every scenario decodes to its expected words, clip counts and final
+baselines with no mismatch. The whole target takes about 10 s.
 
 5. Limitations
 ==============

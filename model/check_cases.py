@@ -14,7 +14,7 @@ GROUPS = 4
 SETS = 7
 BANK_WORDS = 512
 SET_WORDS = 288 // GROUPS
-SCENARIOS = ["panel", "workload", "baseline", "backpressure", "lossless"]
+SCENARIOS = ["panel", "workload", "baseline", "backpressure", "lossless", "clip"]
 
 
 def read_words(path):
@@ -85,6 +85,7 @@ def decode(raw, matrix, shift, order, base, level, k_shift, update):
     half = 1 << (shift - 1) if shift > 0 else 0
     k_used = min(max(k_shift, 2), 6)
     words = []
+    high = low = 0
     for r in range(40):
         taps = [samples[t][r] if t < 48 else 0 for t in order]
         for w in range(12):
@@ -92,14 +93,17 @@ def decode(raw, matrix, shift, order, base, level, k_shift, update):
             for k in range(4):
                 i = 4 * w + k
                 acc = sum(c * m for c, m in zip(matrix[i], taps))
-                y = saturate((acc + half) >> shift)
+                shifted = (acc + half) >> shift
+                high += shifted > 32767
+                low += shifted < -32768
+                y = saturate(shifted)
                 b = base[r * 12 + w][k]
                 d = y - b
                 if update and (abs(d) & 0xFFFF) < level:
                     base[r * 12 + w][k] = b + (d >> k_used)
                 word |= (saturate(d) & 0xFFFF) << (16 * k)
             words.append(word)
-    return words
+    return words, high, low
 
 
 def check_scenario(folder, name, matrices, shifts, orders, panel):
@@ -111,18 +115,25 @@ def check_scenario(folder, name, matrices, shifts, orders, panel):
     expected = read_words(path("exp"))
     configs = read_words(path("cfg"))
     base = [[lane(word, k) for k in range(4)] for word in read_words(path("base"))]
+    clips = read_words(path("clip"))
 
-    mismatches = 0
+    mismatches = abs(len(clips) - len(headers))
     largest_panel_error = 0
-    for n, header in enumerate(headers):
+    clip_counts = []
+    for n, header in enumerate(headers[:len(clips)]):
         s, o = header >> 8, header & 0xFF
         config = configs[n] if len(configs) > 1 else configs[0]
         level, k_shift, update = config >> 8, (config >> 4) & 0xF, config & 0xF
+        shift = clips[n] >> 32
         scan = raw[480 * n:480 * (n + 1)]
-        words = decode(scan, matrices[s], shifts[s], orders[o], base, level, k_shift, update)
+        words, high, low = decode(scan, matrices[s], shift, orders[o], base, level, k_shift, update)
         wanted = expected[480 * n:480 * (n + 1)]
         mismatches += sum(1 for a, b in zip(words, wanted) if a != b)
         mismatches += abs(len(words) - len(wanted))
+        mismatches += (high, low) != ((clips[n] >> 16) & 0xFFFF, clips[n] & 0xFFFF)
+        clip_counts.append("+%d/-%d" % (high, low))
+        if shift != shifts[s]:
+            clip_counts[-1] += " at shift %d" % shift
         if panel is not None:
             for index, word in enumerate(words):
                 r, w = divmod(index, 12)
@@ -135,7 +146,8 @@ def check_scenario(folder, name, matrices, shifts, orders, panel):
         final = [[lane(word, k) for k in range(4)] for word in read_words(path("base_end"))]
         mismatches += sum(1 for a, b in zip(base, final) if a != b)
 
-    line = "%-13s %d scans, %d mismatched words" % (name, len(headers), mismatches)
+    line = "%-13s %d scans, %d mismatched words or clip counts, clipped outputs %s" % (
+        name, len(headers), mismatches, " ".join(clip_counts))
     if panel is not None:
         line += ", largest error against the panel %d LSB" % largest_panel_error
         if largest_panel_error > 1:

@@ -116,18 +116,22 @@ def check_formats(verdict):
 #  Hand-worked arithmetic
 # --------------------------------------------------------------------------
 
-# acc, shift, y
+# acc, shift, y, clipped
 ROUNDING_CASES = [
-    (24,                 4,  2),
-    (-24,                4, -1),
-    (8,                  4,  1),
-    (-8,                 4,  0),
-    (-9,                 4, -1),
-    (5,                  0,  5),
-    (32767 * 16 + 7,     4,  32767),
-    (32767 * 16 + 8,     4,  32767),
-    (-32768 * 16 - 8,    4, -32768),
-    (-32768 * 16 - 9,    4, -32768),
+    (24,                 4,  2,      0),
+    (-24,                4, -1,      0),
+    (8,                  4,  1,      0),
+    (-8,                 4,  0,      0),
+    (-9,                 4, -1,      0),
+    (5,                  0,  5,      0),
+    (32767 * 16 + 7,     4,  32767,  0),
+    (32767 * 16 + 8,     4,  32767,  1),
+    (-32768 * 16 - 8,    4, -32768,  0),
+    (-32768 * 16 - 9,    4, -32768, -1),
+    (32767,              0,  32767,  0),
+    (32768,              0,  32767,  1),
+    (-32768,             0, -32768,  0),
+    (-32769,             0, -32768, -1),
 ]
 
 # y, b, LEVEL, SHIFT, UPDATE, delta, new b
@@ -148,11 +152,13 @@ BASELINE_CASES = [
 
 def check_arithmetic(verdict):
     wrong = 0
-    for acc, shift, expected in ROUNDING_CASES:
+    for acc, shift, expected, expected_clip in ROUNDING_CASES:
         y = int(model.outputs(np.array([acc]), shift)[0])
-        if y != expected:
+        clip = int(model.clipped(np.array([acc]), shift)[0])
+        if (y, clip) != (expected, expected_clip):
             wrong += 1
-            print("  acc %d shift %d gives %d, expected %d" % (acc, shift, y, expected))
+            print("  acc %d shift %d gives %d, clip %d, expected %d, clip %d"
+                  % (acc, shift, y, clip, expected, expected_clip))
     for y, base, level, k, update, expected_delta, expected_base in BASELINE_CASES:
         delta, new_base = model.baseline_step(np.array([y]), np.array([base]), level, k, update)
         if (int(delta[0]), int(new_base[0])) != (expected_delta, expected_base):
@@ -173,11 +179,11 @@ def recover(panel, pattern, coef, shift, drive_order, table_order):
     samples = model.afe_samples(pattern, panel, drive_order)
     words = model.pack_raw(samples)
     zero = np.zeros_like(panel)
-    delta, baseline, y = model.decode_scan(words, coef, shift, table_order, zero,
-                                           level=0, k_shift=2, update=1)
+    delta, baseline, y, clip = model.decode_scan(words, coef, shift, table_order, zero,
+                                                 level=0, k_shift=2, update=1)
     delivered = model.unpack_lines(model.pack_lines(delta))
     error = int(np.abs(delivered - panel).max())
-    return error, y, bool((baseline == 0).all())
+    return error, y, bool((baseline == 0).all()), int(np.count_nonzero(clip))
 
 
 def float_difference(pattern, coef, shift, measured):
@@ -194,6 +200,7 @@ def check_recovery(verdict, panel, sets, coef_sets, orders):
     print("  set  " + "".join("%4d" % o for o in range(len(orders))) + "   float   noisy")
     worst = 0
     worst_float = 0.0
+    clipped = 0
     for s, ((_, _, pattern), (coef, shift)) in enumerate(zip(sets, coef_sets)):
         measured = pattern @ panel
         verdict.require(np.abs(measured).max() <= 32767,
@@ -204,7 +211,9 @@ def check_recovery(verdict, panel, sets, coef_sets, orders):
         errors = []
         set_float = 0.0
         for o, order in enumerate(orders):
-            error, y, kept = recover(panel, pattern, coef, shift, order, order)
+            error, y, kept, clips = recover(panel, pattern, coef, shift, order, order)
+            clipped += clips
+            verdict.require(clips == 0, "set %d order %d clipped %d outputs" % (s, o, clips))
             float_error = float(np.abs(y - reference).max())
             errors.append(error)
             set_float = max(set_float, float_error)
@@ -220,6 +229,7 @@ def check_recovery(verdict, panel, sets, coef_sets, orders):
     print("Largest recovery error over %d pairs: %d LSB (limit %d)"
           % (len(sets) * len(orders), worst, ERROR_LIMIT))
     print("Largest difference from the float reference: %.3f LSB (limit 1)" % worst_float)
+    print("Clipped outputs of the panel at the stored shifts: %d (limit 0)" % clipped)
 
 
 def check_reversed(verdict, panel, sets, coef_sets, orders, one_way):
@@ -230,7 +240,7 @@ def check_reversed(verdict, panel, sets, coef_sets, orders, one_way):
         errors = []
         for (_, _, pattern), (coef, shift) in zip(sets, coef_sets):
             reverse = model.inverse_order(orders[o])
-            error, _, _ = recover(panel, pattern, coef, shift, orders[o], reverse)
+            error, _, _, _ = recover(panel, pattern, coef, shift, orders[o], reverse)
             errors.append(error)
         smallest = min(errors) if smallest is None else min(smallest, min(errors))
         print("  order %d read reversed: error %s LSB" % (o, " ".join(str(e) for e in errors)))

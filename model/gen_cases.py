@@ -16,11 +16,12 @@ GENERATOR = "model/gen_cases.py"
 
 
 class Scan:
-    def __init__(self, set_index, order_index, samples, level, k_shift, update):
+    def __init__(self, set_index, order_index, samples, level, k_shift, update, shift=None):
         self.set_index = set_index
         self.order_index = order_index
         self.raw = model.pack_raw(samples)
         self.config = (level, k_shift, update)
+        self.shift = shift
 
 
 # --------------------------------------------------------------------------
@@ -171,17 +172,45 @@ def distinct_scenario(sets, orders, count, order_index, config, seed):
     return scans, texture(seed)
 
 
+def clip_scenario(sets, coef_sets, orders):
+    # Set 0 with SET_SHIFT 7 below its own scales every output by 128, so
+    # nodes beyond +255 and -256 clip. The same touches at the stored shift
+    # clip nothing, and shift 0 clips every output but those near zero.
+    set_index, order_index = 0, 4
+    pattern = sets[set_index][2]
+    stored = coef_sets[set_index][1]
+    small = stored - 7
+    touches = [(9.0, 12.0, 420, 1.6), (33.0, 27.0, -380, 1.5), (22.0, 3.0, 300, 1.2)]
+    nodes = touch_panel(touches, seed=5)
+    scans = []
+    for shift in (small, stored, 0):
+        samples = model.afe_samples(pattern, nodes, orders[order_index])
+        scans.append(Scan(set_index, order_index, samples, 0, 2, 0, shift))
+
+    # One clipped output each, in the last line, high and then low
+    for output, value in ((45, 600), (2, -600)):
+        single = texture(5)
+        single[output, model.RECEIVE - 1] = value
+        samples = model.afe_samples(pattern, single, orders[order_index])
+        scans.append(Scan(set_index, order_index, samples, 0, 2, 0, small))
+    return scans, texture(5)
+
+
 # --------------------------------------------------------------------------
 #  Expected data and files
 # --------------------------------------------------------------------------
 
+def scan_shift(scan, coef_sets):
+    return coef_sets[scan.set_index][1] if scan.shift is None else scan.shift
+
+
 def expected(scans, baseline, coef_sets, orders):
     results = []
     for scan in scans:
-        coef, shift = coef_sets[scan.set_index]
-        delta, baseline, y = model.decode_scan(scan.raw, coef, shift, orders[scan.order_index],
-                                               baseline, *scan.config)
-        results.append((delta, y))
+        coef = coef_sets[scan.set_index][0]
+        delta, baseline, y, clip = model.decode_scan(scan.raw, coef, scan_shift(scan, coef_sets),
+                                                     orders[scan.order_index], baseline, *scan.config)
+        results.append((delta, y, clip))
     return results, baseline
 
 
@@ -196,8 +225,12 @@ def write_scenario(out_dir, name, source, scans, baseline, coef_sets, orders):
     model.write_hex(path("hdr"), header, headers)
     model.write_hex(path("raw"), header, ["%016x" % w for scan in scans for w in scan.raw])
     model.write_hex(path("base"), header, ["%016x" % w for w in model.pack_lines(baseline)])
-    words = [w for delta, _ in results for w in model.pack_lines(delta)]
+    words = [w for delta, _, _ in results for w in model.pack_lines(delta)]
     model.write_hex(path("exp"), header, ["%016x" % w for w in words])
+
+    clips = [(scan_shift(scan, coef_sets), int((clip > 0).sum()), int((clip < 0).sum()))
+             for scan, (_, _, clip) in zip(scans, results)]
+    model.write_hex(path("clip"), header, ["%02x%04x%04x" % entry for entry in clips])
 
     configs = ["%04x%x%x" % scan.config for scan in scans]
     if len(set(configs)) == 1:
@@ -209,8 +242,9 @@ def write_scenario(out_dir, name, source, scans, baseline, coef_sets, orders):
         model.write_hex(path("base_end"), header, ["%016x" % w for w in model.pack_lines(final)])
 
     changed = int((final != baseline).sum())
-    print("%-13s %d scans, %d delta words, %d baselines changed"
-          % (name, len(scans), len(words), changed))
+    print("%-13s %d scans, %d delta words, %d baselines changed, clipped outputs %s"
+          % (name, len(scans), len(words), changed,
+             " ".join("+%d/-%d" % (high, low) for _, high, low in clips)))
     return results, baseline, final
 
 
@@ -242,7 +276,7 @@ def main():
     scans, baseline = panel_scenario(panel, sets, orders)
     results, _, _ = write_scenario(args.out, "panel", args.panel + " and " + source,
                                    scans, baseline, coef_sets, orders)
-    worst = max(int(np.abs(delta - panel).max()) for delta, _ in results)
+    worst = max(int(np.abs(delta - panel).max()) for delta, _, _ in results)
     print("panel         largest error against the chosen panel: %d LSB" % worst)
     if worst > 1:
         print("CASES FAIL: the panel scenario misses the chosen panel")
@@ -259,6 +293,9 @@ def main():
 
     scans, baseline = distinct_scenario(sets, orders, 6, 3, (0x0000, 2, 0), seed=43)
     write_scenario(args.out, "lossless", source, scans, baseline, coef_sets, orders)
+
+    scans, baseline = clip_scenario(sets, coef_sets, orders)
+    write_scenario(args.out, "clip", source, scans, baseline, coef_sets, orders)
 
     print("CASES WRITTEN")
     return 0

@@ -276,6 +276,13 @@ def outputs(acc, shift):
     return sat16((acc + half) >> shift)
 
 
+def clipped(acc, shift):
+    """+1 where sat16 limits an output to +32,767, -1 to -32,768, else 0."""
+    half = 1 << (shift - 1) if shift > 0 else 0
+    shifted = (np.asarray(acc, dtype=np.int64) + half) >> shift
+    return np.where(shifted > 32767, 1, np.where(shifted < -32768, -1, 0))
+
+
 def baseline_step(y, baseline, level, k_shift, update):
     """Return (delta, new baseline) for outputs y against baseline b."""
     difference = y - baseline
@@ -290,13 +297,15 @@ def baseline_step(y, baseline, level, k_shift, update):
 def decode_scan(raw_words, coef, shift, order, baseline, level, k_shift, update):
     """Decode one scan from its 480 sample beats.
 
-    Returns (delta, new baseline, y), each as node arrays v[i, r].
+    Returns (delta, new baseline, y, clip), each as node arrays v[i, r],
+    where clip is the sign of each clipped output and 0 elsewhere.
     """
     measured = gather(unpack_raw(raw_words), order)
-    y = outputs(accumulate(coef, measured), shift)
+    acc = accumulate(coef, measured)
+    y = outputs(acc, shift)
     delta, new_baseline = baseline_step(y, np.asarray(baseline, dtype=np.int64),
                                         level, k_shift, update)
-    return delta, new_baseline, y
+    return delta, new_baseline, y, clipped(acc, shift)
 
 
 def float_reference(pattern, measured):

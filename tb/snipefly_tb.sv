@@ -31,6 +31,7 @@ module snipefly_tb;
   localparam logic [9:0] A_TRUNC      = 10'h008;
   localparam logic [9:0] A_COEF_BUSY  = 10'h009;
   localparam logic [9:0] A_COEF_SPAN  = 10'h00A;
+  localparam logic [9:0] A_CLIP_COUNT = 10'h00B;
   localparam logic [9:0] A_SET_SHIFT  = 10'h010;
   localparam logic [9:0] A_COEF_ADDR  = 10'h020;
   localparam logic [9:0] A_COEF_LO    = 10'h021;
@@ -46,6 +47,7 @@ module snipefly_tb;
   localparam int S_STRAY      = 3;
   localparam int S_REJECTED   = 4;
   localparam int S_PORT_ABORT = 5;
+  localparam int S_CLIPPED    = 6;
   localparam int S_DECODING   = 8;
   localparam int S_RAW0_BUSY  = 9;
   localparam int S_RAW1_BUSY  = 10;
@@ -287,6 +289,7 @@ module snipefly_tb;
   logic [64:0] raw_mem    [0:RAW_SLOTS*BEATS-1];
   logic [64:0] base_file  [0:BEATS-1];
   logic [64:0] exp_file   [0:FILE_SCANS*BEATS-1];
+  logic [40:0] clip_file  [0:FILE_SCANS-1];
 
   string scenario        = "";
   int    scan_count      = 0;
@@ -312,9 +315,13 @@ module snipefly_tb;
   logic [31:0] base_stage_hi = 32'h0;
   logic [63:0] coef_mem  [0:8*512-1];
   logic [63:0] base_mem  [0:511];
+  logic [31:0] clip_count    = 32'h0;
+  logic        clip_status   = 1'b0;
 
   function automatic void clear_registers();
     ctrl_reg = 0;
+    clip_count = 0;
+    clip_status = 0;
     thresh_reg = 0;
     irq_reg = 0;
     for (int s = 0; s < 8; s++) shift_reg[s] = 0;
@@ -334,6 +341,8 @@ module snipefly_tb;
 
   int          y_buf   [0:LINES*STEPS-1];
   logic [63:0] exp_buf [0:BEATS-1];
+  int          y_high  = 0;
+  int          y_low   = 0;
 
   function automatic int sat16(input longint value);
     if (value > 32767) return 32767;
@@ -393,6 +402,8 @@ module snipefly_tb;
         matrix[i*STEPS + j] = image_coef(set, i, j);
     shift = shift_reg[set];
     half = (shift > 0) ? (64'sd1 <<< (shift - 1)) : 64'sd0;
+    y_high = 0;
+    y_low = 0;
     for (int r = 0; r < lines; r++) begin
       for (int j = 0; j < steps; j++) begin
         step = order_reg[order*64 + j];
@@ -402,7 +413,10 @@ module snipefly_tb;
         acc = 0;
         for (int j = 0; j < steps; j++)
           acc = acc + longint'(matrix[i*STEPS + j]) * longint'(measured[j]);
-        y_buf[r*STEPS + i] = sat16((acc + half) >>> shift);
+        acc = (acc + half) >>> shift;
+        if (acc > 32767) y_high++;
+        if (acc < -32768) y_low++;
+        y_buf[r*STEPS + i] = sat16(acc);
       end
     end
   endfunction
@@ -527,6 +541,8 @@ module snipefly_tb;
     index = q_head % QUEUE;
     if (computed != q_head) compute_y(q_slot[index], q_set[index], q_order[index]);
     delta_step(1'b1);
+    clip_count = clip_count + 32'(y_high + y_low);
+    if (y_high + y_low > 0) clip_status = 1'b1;
     use_file = (q_file[index] >= 0)
                && (scenario_static || (file_chain && q_file[index] == file_next));
     if (use_file) begin
@@ -539,6 +555,10 @@ module snipefly_tb;
         end
       end
     end
+    if (use_file && clip_file[q_file[index]] !== {1'b0, 8'(shift_reg[q_set[index]]), 16'(y_high), 16'(y_low)})
+      fail($sformatf("bench arithmetic and %s_clip.hex disagree: scan %0d at shift %0d clips +%0d/-%0d, file %h",
+                     scenario, q_file[index], shift_reg[q_set[index]], y_high, y_low,
+                     clip_file[q_file[index]][39:0]));
     if (!use_file && q_file[index] >= 0 && scan_updates()) file_chain = 1'b0;
     scan_errors = 0;
     return 1'b1;
@@ -703,7 +723,9 @@ module snipefly_tb;
     int index;
     if (addr == A_CTRL) ctrl_reg = data & 32'h3;
     if (addr == A_THRESH) thresh_reg = data & 32'h7FFFF;
-    if (addr == A_IRQ_ENABLE) irq_reg = data & 32'h3F;
+    if (addr == A_IRQ_ENABLE) irq_reg = data & 32'h7F;
+    if (addr == A_STATUS && data[S_CLIPPED]) clip_status = 1'b0;
+    if (addr == A_CLIP_COUNT) clip_count = 0;
     if (addr >= A_SET_SHIFT && addr < A_SET_SHIFT + 8) shift_reg[addr - A_SET_SHIFT] = int'(data & 32'h1F);
     if (addr == A_COEF_ADDR) begin
       coef_bank = int'(data[11:9]);
@@ -735,6 +757,7 @@ module snipefly_tb;
     if (addr == A_CTRL) value = ctrl_reg;
     if (addr == A_THRESH) value = thresh_reg;
     if (addr == A_IRQ_ENABLE) value = irq_reg;
+    if (addr == A_CLIP_COUNT) value = clip_count;
     if (addr >= A_SET_SHIFT && addr < A_SET_SHIFT + 8) value = shift_reg[addr - A_SET_SHIFT];
     if (addr == A_COEF_ADDR) value = (coef_bank << 9) | coef_word;
     if (addr == A_COEF_LO) begin
@@ -934,6 +957,7 @@ module snipefly_tb;
     scenario = name;
     for (int n = 0; n < FILE_SCANS; n++) hdr_file[n] = 17'h10000;
     for (int n = 0; n < FILE_SCANS; n++) cfg_file[n] = 25'h1000000;
+    for (int n = 0; n < FILE_SCANS; n++) clip_file[n] = {1'b1, 40'h0};
     for (int n = 0; n < FILE_SCANS * BEATS; n++) raw_mem[n] = {1'b1, 64'h0};
     for (int n = 0; n < FILE_SCANS * BEATS; n++) exp_file[n] = {1'b1, 64'h0};
     for (int n = 0; n < BEATS; n++) base_file[n] = {1'b1, 64'h0};
@@ -942,6 +966,7 @@ module snipefly_tb;
     $readmemh({"tests/cases/", name, "_raw.hex"}, raw_mem);
     $readmemh({"tests/cases/", name, "_exp.hex"}, exp_file);
     $readmemh({"tests/cases/", name, "_base.hex"}, base_file);
+    $readmemh({"tests/cases/", name, "_clip.hex"}, clip_file);
     scan_count = 0;
     while (scan_count < FILE_SCANS && !hdr_file[scan_count][16]) scan_count++;
     cfg_count = 0;
@@ -952,6 +977,8 @@ module snipefly_tb;
         fail($sformatf("tests/cases/%s_raw.hex is missing or short", name));
       if (exp_file[scan_count*BEATS - 1][64])
         fail($sformatf("tests/cases/%s_exp.hex is missing or short", name));
+      if (clip_file[scan_count - 1][40])
+        fail($sformatf("tests/cases/%s_clip.hex is missing or short", name));
     end
     if (base_file[BEATS - 1][64]) fail($sformatf("tests/cases/%s_base.hex is missing or short", name));
     if (cfg_count != 1 && cfg_count != scan_count)
@@ -1193,8 +1220,10 @@ module snipefly_tb;
     max_sets = int'(data[11:8]);
     if (data[31:16] !== 16'h5F1D)
       fail($sformatf("ID reads %h, expected 5F1D in bits 31:16", data));
-    if (data[15:12] !== 4'h0 || data[7:4] !== 4'h0)
+    if (data[15:12] !== 4'h0)
       fail($sformatf("ID reads %h, with unlisted bits set", data));
+    if (data[7:4] !== 4'h1)
+      fail($sformatf("ID reads %h, REVISION %0d where release 1.1 has 1", data, data[7:4]));
     if (groups < 2 || groups > 4) begin
       fail($sformatf("ID reports %0d groups", groups));
       finish_bench();
@@ -1339,7 +1368,7 @@ module snipefly_tb;
     wr(A_THRESH, cfg_thresh(0));
     wr(A_CTRL, cfg_ctrl(0));
     wr(A_COEF_BUSY, 0);
-    wr(A_IRQ_ENABLE, 32'h3F);
+    wr(A_IRQ_ENABLE, 32'h7F);
     // One beat every 6 cycles keeps up with the decode at G = 4. Below that
     // the beats are spaced so that a scan takes at least the decode time.
     gap = 6;
@@ -1352,7 +1381,7 @@ module snipefly_tb;
     rd(A_COEF_BUSY, busy);
     rd(A_COEF_SPAN, span);
     counters_expect(sent_ok, 0, 0, 0, "workload");
-    status_expect(32'h0, 32'h73F, "workload end");
+    status_expect(32'h0, 32'h77F, "workload end");
     if (rp_irq !== 1'b0) fail("rp_irq high after the workload");
     if (busy != sent_ok * decode_cycles)
       fail($sformatf("COEF_BUSY %0d after %0d scans, expected %0d", busy, sent_ok, sent_ok * decode_cycles));
@@ -1758,7 +1787,7 @@ module snipefly_tb;
     if (delivered + dropped != sent_ok)
       fail($sformatf("%0d delivered and %0d dropped of %0d sent", delivered, dropped, sent_ok));
     counters_expect(delivered, dropped, 0, 0, "backpressure");
-    status_expect(32'(dropped > 0) << S_OVERRUN, 32'h73F, "backpressure end");
+    status_expect(32'(dropped > 0) << S_OVERRUN, 32'h77F, "backpressure end");
     irq_expect(dropped > 0, "after the overruns");
     wr(A_STATUS, 32'h1 << S_OVERRUN);
     status_expect(32'h0, 32'h3F, "after clearing OVERRUN");
@@ -1785,7 +1814,7 @@ module snipefly_tb;
     write_baseline();
     wr(A_THRESH, cfg_thresh(0));
     wr(A_CTRL, cfg_ctrl(0));
-    wr(A_IRQ_ENABLE, 32'h3F);
+    wr(A_IRQ_ENABLE, 32'h7F);
     for (int n = 1; n < cfg_count; n++)
       if (cfg_file[n] != cfg_file[0]) fail("lossless_cfg.hex changes between scans");
     irq_seen = 1'b0;
@@ -1816,7 +1845,7 @@ module snipefly_tb;
     wait_delivered(3 * decode_cycles + 2000);
     if (delivered != sent_ok) fail($sformatf("%0d lossless scans delivered of %0d sent", delivered, sent_ok));
     counters_expect(sent_ok, 0, 0, 0, "lossless");
-    status_expect(32'h0, 32'h73F, "lossless end");
+    status_expect(32'h0, 32'h77F, "lossless end");
     if (irq_seen) fail("rp_irq rose during the lossless scans");
   endtask
 
@@ -1851,7 +1880,7 @@ module snipefly_tb;
     afe_stray(3);
     clk_wait(decode_cycles + 400);
     counters_expect(0, 0, 0, 0, "while disabled");
-    status_expect(32'h0, 32'h73F, "while disabled");
+    status_expect(32'h0, 32'h77F, "while disabled");
     wr(A_CTRL, CTRL_ENABLE);
 
     // Bad set and order indices, each followed by its samples
@@ -1872,7 +1901,7 @@ module snipefly_tb;
     bad++;
     clk_wait(decode_cycles + 400);
     counters_expect(0, 0, bad, 0, "after bad headers");
-    status_expect(32'h1 << S_BAD_HEADER, 32'h73F, "after bad headers");
+    status_expect(32'h1 << S_BAD_HEADER, 32'h77F, "after bad headers");
     wr(A_STATUS, 32'h1 << S_BAD_HEADER);
     irq_expect(1'b0, "BAD_HEADER cleared");
 
@@ -1901,12 +1930,12 @@ module snipefly_tb;
     single_scan(1);
     scans++;
     counters_expect(scans, 0, bad, trunc, "after truncated scans");
-    wr(A_STATUS, 32'h3F);
-    status_expect(32'h0, 32'h3F, "after clearing every sticky bit");
+    wr(A_STATUS, 32'h7F);
+    status_expect(32'h0, 32'h7F, "after clearing every sticky bit");
     irq_expect(1'b0, "sticky bits cleared");
 
     // Beats after the 480th sample are stray and leave the scan intact
-    wr(A_IRQ_ENABLE, 32'h3F);
+    wr(A_IRQ_ENABLE, 32'h7F);
     clk_next();
     afe_scan(header(pick_slot, 7), 2, BEATS, cycle, 0, 1'b1, -1, 1'b0);
     afe_stray(3);
@@ -1930,7 +1959,7 @@ module snipefly_tb;
     single_scan(6);
     scans++;
     counters_expect(scans, 0, bad, trunc, "malformed end");
-    status_expect(32'h0, 32'h73F, "malformed end");
+    status_expect(32'h0, 32'h77F, "malformed end");
     irq_expect(1'b0, "malformed end");
   endtask
 
@@ -2049,7 +2078,7 @@ module snipefly_tb;
     int reject_word;
 
     // Reset values and the read-only ID
-    for (int a = 1; a <= 10; a++) rd_expect(a, 32'h0, "reset value");
+    for (int a = 1; a <= 11; a++) rd_expect(a, 32'h0, "reset value");
     for (int s = 0; s < 8; s++) rd_expect(A_SET_SHIFT + s, 32'h0, "SET_SHIFT reset value");
     rd_expect(A_COEF_ADDR, 32'h0, "COEF_ADDR reset value");
     rd_expect(A_BASE_ADDR, 32'h0, "BASE_ADDR reset value");
@@ -2060,7 +2089,7 @@ module snipefly_tb;
     // Read-write fields
     rw_check(A_CTRL, 32'h3, "CTRL");
     rw_check(A_THRESH, 32'h7FFFF, "THRESH");
-    rw_check(A_IRQ_ENABLE, 32'h3F, "IRQ_ENABLE");
+    rw_check(A_IRQ_ENABLE, 32'h7F, "IRQ_ENABLE");
     for (int s = 0; s < 8; s++) rw_check(A_SET_SHIFT + s, 32'h1F, "SET_SHIFT");
     rw_check(A_COEF_ADDR, 32'hFFF, "COEF_ADDR");
     rw_check(A_BASE_ADDR, 32'h1FF, "BASE_ADDR");
@@ -2073,7 +2102,7 @@ module snipefly_tb;
       for (int j = 0; j < table_size; j++) rd_check(A_ORDER + o * 64 + j, $sformatf("ORDER[%0d][%0d]", o, j));
 
     // Unmapped addresses read 0 and change nothing
-    unmapped[0] = 10'h00B;  unmapped[1] = 10'h00F;  unmapped[2] = 10'h018;  unmapped[3] = 10'h01F;
+    unmapped[0] = 10'h00D;  unmapped[1] = 10'h00F;  unmapped[2] = 10'h018;  unmapped[3] = 10'h01F;
     unmapped[4] = 10'h023;  unmapped[5] = 10'h027;  unmapped[6] = 10'h030;  unmapped[7] = 10'h041;
     unmapped[8] = 10'h0FF;  unmapped[9] = 10'h100;  unmapped[10] = 10'h101; unmapped[11] = 10'h102;
     unmapped[12] = 10'h110; unmapped[13] = 10'h120; unmapped[14] = 10'h121; unmapped[15] = 10'h124;
@@ -2083,7 +2112,7 @@ module snipefly_tb;
       rd_expect(unmapped[n], 32'h0, "unmapped address");
     end
     follow_check("after writes to unmapped addresses");
-    for (int a = 5; a <= 10; a++) rd_expect(a, 32'h0, "counter after writes to unmapped addresses");
+    for (int a = 5; a <= 11; a++) rd_expect(a, 32'h0, "counter after writes to unmapped addresses");
     status_expect(32'h0, 32'hFFFF_FFFF, "after writes to unmapped addresses");
 
     // Windows
@@ -2094,12 +2123,12 @@ module snipefly_tb;
     setup_single(1'b0);
     for (int s = 0; s < 8; s++) if (s != pick_slot) wr(A_SET_SHIFT + s, 5 + s);
     wr(A_IRQ_ENABLE, 32'h1 << S_REJECTED);
-    wr(A_STATUS, 32'h3F);
+    wr(A_STATUS, 32'h7F);
     coef_set_addr(2, 5);
     coef_write({rand32(), rand32()});
     afe_background(header(pick_slot, 7), 0, BEATS, cycle + 2, 481 * 6, 1'b1, -1, 1'b0);
     wait (afe_sent >= 20);
-    status_expect(32'h1 << S_RAW0_BUSY, 32'h73F, "while the first scan is written");
+    status_expect(32'h1 << S_RAW0_BUSY, 32'h77F, "while the first scan is written");
 
     // Writes into what the scan uses are refused, and reads return the value in use
     reject_word = pick_slot * set_words + 3;
@@ -2146,7 +2175,7 @@ module snipefly_tb;
     rd_check(A_BASE_LO, "baseline read during the decode");
     rd_check(A_BASE_HI, "baseline read during the decode");
     wait_delivered(decode_cycles + 2000);
-    status_expect(32'h0, 32'h73F, "after the scan");
+    status_expect(32'h0, 32'h77F, "after the scan");
 
     // The set and table are free again once the scan is out
     wr(A_SET_SHIFT + pick_slot, shift_reg[pick_slot] ^ 1);
@@ -2183,16 +2212,16 @@ module snipefly_tb;
     clk_next();
     afe_stray(2);
     afe_scan(header(max_sets, 0), 2, BEATS, cycle, 0, 1'b0, -1, 1'b0);
-    status_expect((32'h1 << S_STRAY) | (32'h1 << S_BAD_HEADER), 32'h73F, "stray beats and a bad header");
+    status_expect((32'h1 << S_STRAY) | (32'h1 << S_BAD_HEADER), 32'h77F, "stray beats and a bad header");
     wr(A_STATUS, 32'h0);
-    wr(A_STATUS, 32'hFFFF_FFC0);
-    status_expect((32'h1 << S_STRAY) | (32'h1 << S_BAD_HEADER), 32'h73F, "after writing 0 and state bits");
-    wr(A_IRQ_ENABLE, 32'h3F & ~((32'h1 << S_STRAY) | (32'h1 << S_BAD_HEADER)));
+    wr(A_STATUS, 32'hFFFF_FF80);
+    status_expect((32'h1 << S_STRAY) | (32'h1 << S_BAD_HEADER), 32'h77F, "after writing 0 and state bits");
+    wr(A_IRQ_ENABLE, 32'h7F & ~((32'h1 << S_STRAY) | (32'h1 << S_BAD_HEADER)));
     irq_expect(1'b0, "sticky bits set but masked");
     wr(A_IRQ_ENABLE, 32'h1 << S_STRAY);
     irq_expect(1'b1, "STRAY enabled");
     wr(A_STATUS, 32'h1 << S_STRAY);
-    status_expect(32'h1 << S_BAD_HEADER, 32'h73F, "after clearing STRAY alone");
+    status_expect(32'h1 << S_BAD_HEADER, 32'h77F, "after clearing STRAY alone");
     irq_expect(1'b0, "STRAY cleared, BAD_HEADER masked");
     wr(A_IRQ_ENABLE, 32'h1 << S_BAD_HEADER);
     irq_expect(1'b1, "BAD_HEADER enabled");
@@ -2216,9 +2245,9 @@ module snipefly_tb;
 
   // THRESH is left out, because some cases write it first after the reset.
   task automatic after_core_reset(input string what, input bit abort);
-    for (int a = 1; a <= 10; a++)
+    for (int a = 1; a <= 11; a++)
       if (a != 2 && a != 3) rd_expect(a, 32'h0, {what, ": register after a core reset"});
-    status_expect(32'(abort) << S_PORT_ABORT, 32'h73F, what);
+    status_expect(32'(abort) << S_PORT_ABORT, 32'h77F, what);
     if (abort) wr(A_STATUS, 32'h1 << S_PORT_ABORT);
     rd_expect(A_SET_SHIFT + pick_slot, 32'h0, {what, ": SET_SHIFT after a core reset"});
     rd_expect(A_ORDER + 7 * 64 + 1, 32'h0, {what, ": ORDER after a core reset"});
@@ -2597,7 +2626,7 @@ module snipefly_tb;
     clear_registers();
     rd_expect(A_ID, id_value, "first read after both resets");
     latency = int'(xfer_ack_at - released);
-    status_expect(32'h0, 32'h73F, "STATUS after both resets");
+    status_expect(32'h0, 32'h77F, "STATUS after both resets");
   endtask
 
   int scans_counted = 0;
@@ -2717,6 +2746,239 @@ module snipefly_tb;
   endtask
 
   // ------------------------------------------------------------------------
+  //  Run: clipped outputs
+  // ------------------------------------------------------------------------
+
+  int clip_set   = 0;
+  int clip_order = 0;
+
+  function automatic logic [31:0] model_clips(input int n);
+    return 32'(clip_file[n][31:16]) + 32'(clip_file[n][15:0]);
+  endfunction
+
+  task automatic clip_shift(input int n);
+    if (int'(clip_file[n][39:32]) != shift_reg[clip_set])
+      wr(A_SET_SHIFT + clip_set, 32'(clip_file[n][39:32]));
+  endtask
+
+  // Scan n of the clip scenario at the shift of its line in clip.hex
+  task automatic clip_scan(input int n);
+    clip_shift(n);
+    clk_next();
+    afe_scan(header(clip_set, clip_order), n, BEATS, cycle, 0, 1'b1, n, 1'b0);
+    wait_delivered(decode_cycles + 2000);
+  endtask
+
+  task automatic clip_expect(input string what);
+    rd_check(A_CLIP_COUNT, {what, ": CLIP_COUNT"});
+    status_expect(32'(clip_status) << S_CLIPPED, 32'h77F, what);
+  endtask
+
+  localparam int POINT_READ  = 0;
+  localparam int POINT_CLEAR = 1;
+  localparam int POINT_COUNT = 2;
+
+  // Scan n of the scenario, which clips one output in its last line, with
+  // one access whose request rises `offset` reg_clk cycles after a
+  // reg_clk edge and the header `delay` clk cycles after the same edge. `hit`
+  // is 1 where a read of CLIP_COUNT counted the clip, where CLIPPED was still
+  // set after a write of 1 to it, or where the clip was still counted after a
+  // write to CLIP_COUNT.
+  task automatic clip_point(input int access, input int n, input int offset, input int delay,
+                            output bit hit);
+    logic [31:0] value;
+    wr(A_CLIP_COUNT, 32'h0);
+    wr(A_STATUS, 32'h1 << S_CLIPPED);
+    reg_next();
+    afe_background(header(clip_set, clip_order), n, BEATS, cycle + 2 + delay, 0, 1'b1, n, 1'b0);
+    repeat (offset) reg_next();
+    if (access == POINT_CLEAR) wr_plain(A_STATUS, 32'h1 << S_CLIPPED);
+    else if (access == POINT_COUNT) wr_plain(A_CLIP_COUNT, 32'h0);
+    else rd(A_CLIP_COUNT, value);
+    wait (!afe_busy);
+    wait_delivered(decode_cycles + 2000);
+    if (access == POINT_CLEAR) begin
+      rd(A_STATUS, value);
+      hit = value[S_CLIPPED];
+      clip_status = hit;
+    end else begin
+      if (access == POINT_COUNT) rd(A_CLIP_COUNT, value);
+      hit = (value != 0);
+      if (value > 1) fail($sformatf("CLIP_COUNT %0d with a scan that clips one output", value));
+      if (access == POINT_COUNT) clip_count = value;
+    end
+    rd_check(A_CLIP_COUNT, "CLIP_COUNT after a scan with one clipped output");
+  endtask
+
+  // Six points one clk cycle apart are placed across the set of CLIPPED by
+  // the reads, which the interface does not time against writes to the
+  // cycle. The clears are judged against writes to CLIP_COUNT instead, which
+  // take the same path. Where a write to CLIP_COUNT leaves the clip counted,
+  // it came no later than the set, and a clear of CLIPPED at the same point
+  // must leave the bit set.
+  task automatic clip_same_cycle(input int n);
+    int first;
+    int last;
+    int offset;
+    int turn;
+    longint base;
+    logic [31:0] value;
+    bit hit;
+    bit counted [0:5];
+    bit kept [0:5];
+    bit survived [0:5];
+
+    // Rough time of the clip from back-to-back reads of CLIP_COUNT
+    clip_shift(n);
+    wr(A_CLIP_COUNT, 32'h0);
+    reg_next();
+    base = reg_falls;
+    afe_background(header(clip_set, clip_order), n, BEATS, cycle + 2, 0, 1'b1, n, 1'b0);
+    repeat ((decode_cycles + BEATS) / 3 - 24) reg_next();
+    first = -1;
+    last = -1;
+    while (last < 0 && reg_falls - base < (decode_cycles + BEATS) / 3 + 200) begin
+      offset = int'(reg_falls - base);
+      rd(A_CLIP_COUNT, value);
+      if (value != 0) last = offset;
+      else first = offset;
+    end
+    wait (!afe_busy);
+    wait_delivered(decode_cycles + 2000);
+    if (last < 0 || first < 0) begin
+      fail("CLIP_COUNT did not count the clip between back-to-back reads");
+      return;
+    end
+
+    // First reg_clk offset at which a read counts the clip
+    turn = -1;
+    for (int k = first + 1; k <= last && turn < 0; k++) begin
+      clip_point(POINT_READ, n, k, 0, hit);
+      if (hit) turn = k;
+    end
+    if (turn < 0) begin
+      fail($sformatf("no CLIP_COUNT read between offsets %0d and %0d counted the clip", first + 1, last));
+      return;
+    end
+
+    // Points 0 to 5 are 3 (turn - 1) - 2 to 3 turn clk cycles, in steps of one
+    for (int p = 0; p < 6; p++) begin
+      if (p == 2) counted[p] = 1'b0;
+      else if (p == 5) counted[p] = 1'b1;
+      else clip_point(POINT_READ, n, turn - 1 + p / 3, 2 - p % 3, counted[p]);
+      clip_point(POINT_CLEAR, n, turn - 1 + p / 3, 2 - p % 3, kept[p]);
+      clip_point(POINT_COUNT, n, turn - 1 + p / 3, 2 - p % 3, survived[p]);
+      wr(A_STATUS, 32'h1 << S_CLIPPED);
+    end
+    note($sformatf("points 5 to 0: read counted %b, CLIPPED kept %b, count kept %b",
+                   {counted[5], counted[4], counted[3], counted[2], counted[1], counted[0]},
+                   {kept[5], kept[4], kept[3], kept[2], kept[1], kept[0]},
+                   {survived[5], survived[4], survived[3], survived[2], survived[1], survived[0]}));
+    for (int p = 0; p < 6; p++) begin
+      if (p > 0 && counted[p - 1] && !counted[p])
+        fail($sformatf("CLIP_COUNT read at point %0d missed a clip that point %0d counted", p, p - 1));
+      if (p > 0 && !kept[p - 1] && kept[p])
+        fail($sformatf("CLIPPED cleared at point %0d but kept by a later clear at point %0d", p - 1, p));
+      if (p > 0 && !survived[p - 1] && survived[p])
+        fail($sformatf("clip lost by a CLIP_COUNT write at point %0d but kept at point %0d", p - 1, p));
+      if (survived[p] && !kept[p])
+        fail($sformatf("clear at point %0d removed CLIPPED although a CLIP_COUNT write there kept the clip", p));
+    end
+    if (!kept[0] || kept[5] || !survived[0] || survived[5])
+      fail("the six points do not span the set of CLIPPED");
+  endtask
+
+  task automatic run_clip();
+    load_tables();
+    load_scenario("clip");
+    load_scenario_tables();
+    write_baseline();
+    wr(A_THRESH, cfg_thresh(0));
+    wr(A_CTRL, cfg_ctrl(0));
+    clip_set = hdr_set(0);
+    clip_order = hdr_order(0);
+    for (int n = 1; n < scan_count; n++)
+      if (hdr_file[n] != hdr_file[0]) fail("clip_hdr.hex changes set or order between scans");
+    if (model_clips(1) != 0 || model_clips(3) != 1 || model_clips(4) != 1
+        || clip_file[0][31:16] == 0 || clip_file[0][15:0] == 0)
+      fail("clip_clip.hex does not hold the clips that the run needs");
+    clip_expect("before any scan");
+
+    // Both rails clipped with the shift too small, the interrupt masked
+    wr(A_IRQ_ENABLE, 32'h3F);
+    clip_scan(0);
+    rd_expect(A_CLIP_COUNT, model_clips(0), "CLIP_COUNT against the model, shift too small");
+    clip_expect("after clipped outputs on both rails");
+    irq_expect(1'b0, "CLIPPED set, IRQ_ENABLE[6] clear");
+    wr(A_IRQ_ENABLE, 32'h1 << S_CLIPPED);
+    irq_expect(1'b1, "CLIPPED set and enabled");
+    wr(A_IRQ_ENABLE, 32'h3F);
+    irq_expect(1'b0, "IRQ_ENABLE[6] cleared again");
+    wr(A_IRQ_ENABLE, 32'h7F);
+    irq_expect(1'b1, "every enable bit set");
+
+    // Writing 0 or ones to every other bit leaves CLIPPED, writing its own
+    // one clears it, and neither touches CLIP_COUNT
+    wr(A_STATUS, 32'h0);
+    wr(A_STATUS, ~(32'h1 << S_CLIPPED));
+    clip_expect("after writing 0 and every other bit to STATUS");
+    irq_expect(1'b1, "CLIPPED kept");
+    wr(A_STATUS, 32'h1 << S_CLIPPED);
+    clip_expect("after clearing CLIPPED");
+    irq_expect(1'b0, "CLIPPED cleared");
+
+    // The stored shift clips nothing, so the count stays
+    clip_scan(1);
+    clip_expect("after a scan at the stored shift");
+    irq_expect(1'b0, "no clip at the stored shift");
+
+    // One output clipped high, then one low, each in the last line. A write
+    // of any value clears the count and leaves CLIPPED.
+    clip_scan(3);
+    rd_expect(A_CLIP_COUNT, model_clips(0) + 1, "CLIP_COUNT after one output clipped high");
+    clip_expect("after one output clipped high");
+    irq_expect(1'b1, "one output clipped high");
+    wr(A_CLIP_COUNT, 32'hA5C3_5A3C);
+    clip_expect("after a write to CLIP_COUNT");
+    wr(A_STATUS, 32'h1 << S_CLIPPED);
+    clip_scan(4);
+    rd_expect(A_CLIP_COUNT, 32'h1, "CLIP_COUNT after one output clipped low");
+    clip_expect("after one output clipped low");
+
+    // Shift 0 clips almost every output, G of them in one cycle
+    clip_scan(2);
+    rd_expect(A_CLIP_COUNT, model_clips(2) + 1, "CLIP_COUNT against the model, shift 0");
+    clip_expect("after shift 0");
+
+    // A clear in the cycle of a set
+    clip_same_cycle(3);
+
+`ifdef SNIPEFLY_TB_FORCE
+    // The count wraps from 2^32 - 1 to 0. Reaching it takes about 2 x 10^6
+    // scans at shift 0, so the counter is forced near the top first.
+    @(negedge clk);
+    force dut.u_regs.clip_count = 32'hFFFF_FFFB;
+    #(0.1);
+    release dut.u_regs.clip_count;
+    clip_count = 32'hFFFF_FFFB;
+    rd_check(A_CLIP_COUNT, "CLIP_COUNT forced near the top");
+    clip_scan(0);
+    rd_expect(A_CLIP_COUNT, model_clips(0) - 5, "CLIP_COUNT wrapped past 2^32 - 1");
+    clip_expect("after the wrap");
+`else
+    note("CLIP_COUNT wrap not checked: the bench was built without SNIPEFLY_TB_FORCE");
+`endif
+
+    // A core reset clears both
+    clip_scan(0);
+    wr(A_STATUS, 32'h0);
+    clip_expect("before a core reset");
+    pulse_reset(1'b1, 1'b0, 80.0);
+    clip_expect("after a core reset");
+    irq_expect(1'b0, "after a core reset");
+  endtask
+
+  // ------------------------------------------------------------------------
   //  Run: feed-through
   // ------------------------------------------------------------------------
 
@@ -2758,7 +3020,7 @@ module snipefly_tb;
     if (test_name == "panel" || test_name == "baseline" || test_name == "backpressure"
         || test_name == "lossless" || test_name == "datapath")
       reg_period = 8.0;
-    if (test_name == "aligned") begin
+    if (test_name == "aligned" || test_name == "clip") begin
       reg_period = 7.692;
       void'($value$plusargs("period_ns=%f", reg_period));
       reg_period = 3.0 * reg_period;
@@ -2776,25 +3038,46 @@ module snipefly_tb;
     finish_bench();
   end
 
+  // Every run ends with CLIP_COUNT and CLIPPED where the bench's arithmetic
+  // puts them, which is zero for the runs that clip no output.
+  task automatic clip_end(input string name);
+    rd_check(A_CLIP_COUNT, {name, " end: CLIP_COUNT"});
+    status_expect(32'(clip_status) << S_CLIPPED, 32'h1 << S_CLIPPED, {name, " end: CLIPPED"});
+    note($sformatf("%s: CLIP_COUNT %0d, CLIPPED %0d at the end", name, clip_count, clip_status));
+  endtask
+
+  task automatic run_one(input string name);
+    if (name == "workload") run_workload();
+    else if (name == "panel") run_panel();
+    else if (name == "baseline") run_baseline();
+    else if (name == "backpressure") run_backpressure();
+    else if (name == "lossless") run_lossless();
+    else if (name == "datapath") run_datapath();
+    else if (name == "malformed") run_malformed();
+    else if (name == "regs") run_regs();
+    else if (name == "resets") run_resets();
+    else if (name == "reset_sweep") run_reset_sweep();
+    else if (name == "aligned") run_aligned();
+    else if (name == "clip") run_clip();
+    else if (name == "feedthrough") run_feedthrough();
+    else fail($sformatf("unknown test %s", name));
+    clk_wait(50);
+    if (!queue_empty()) fail("scans still queued at the end of the run");
+    clip_end(name);
+  endtask
+
+  // +test takes one name or several joined by commas, run one after another
   initial begin
+    int from;
     #(5.0);
     power_up();
     read_id();
-    if (test_name == "workload") run_workload();
-    else if (test_name == "panel") run_panel();
-    else if (test_name == "baseline") run_baseline();
-    else if (test_name == "backpressure") run_backpressure();
-    else if (test_name == "lossless") run_lossless();
-    else if (test_name == "datapath") run_datapath();
-    else if (test_name == "malformed") run_malformed();
-    else if (test_name == "regs") run_regs();
-    else if (test_name == "resets") run_resets();
-    else if (test_name == "reset_sweep") run_reset_sweep();
-    else if (test_name == "aligned") run_aligned();
-    else if (test_name == "feedthrough") run_feedthrough();
-    else fail($sformatf("unknown test %s", test_name));
-    clk_wait(50);
-    if (!queue_empty()) fail("scans still queued at the end of the run");
+    from = 0;
+    for (int n = 0; n <= test_name.len(); n++)
+      if (n == test_name.len() || test_name[n] == ",") begin
+        run_one(test_name.substr(from, n - 1));
+        from = n + 1;
+      end
     finish_bench();
   end
 
