@@ -18,10 +18,10 @@ bench:
 bench-verilator:
 	tools/run_bench.sh -s verilator $(BENCH_RUNS)
 
-# The workload with the block built at G = 2 and G = 3
+# The workload, lossless and clip runs with the block built at G = 2 and G = 3
 bench-groups:
-	tools/run_bench.sh -s poppy -g 2 workload lossless
-	tools/run_bench.sh -s poppy -g 3 workload lossless
+	tools/run_bench.sh -s poppy -g 2 workload lossless clip
+	tools/run_bench.sh -s poppy -g 3 workload lossless clip
 
 # Resets from random start states
 bench-random:

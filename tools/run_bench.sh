@@ -5,7 +5,8 @@
 #
 # tools/run_bench.sh [-s poppy|verilator] [-g GROUPS] [-r SEED] [-j JOBS] [RUN ...]
 #
-# RUN is a test name (workload, panel, ...) or "all" (the default). -r
+# RUN is a test name (workload, panel, ...), several joined by commas, or
+# "all" (the default), the same list as the plusargs of design.json. -r
 # starts the block from a random two-state value drawn with SEED. The
 # script exits non-zero when any run fails, when a run cannot be built or
 # started, or when a run ends without BENCH PASS as its last line.
@@ -43,10 +44,10 @@ all_runs=(
     "+test=datapath"
     "+test=malformed"
     "+test=regs"
-    "+test=resets"
+    "+test=resets,feedthrough"
     "+test=reset_sweep"
     "+test=aligned"
-    "+test=feedthrough"
+    "+test=clip"
 )
 
 runs=()
@@ -60,11 +61,7 @@ else
                 found=$entry
             fi
         done
-        if [ -z "$found" ]; then
-            echo "unknown run: $name" >&2
-            exit 2
-        fi
-        runs+=("$found")
+        runs+=("${found:-+test=$name}")
     done
 fi
 
@@ -80,6 +77,10 @@ mkdir -p "$build"
 files=$build/files.f
 {
     echo "+define+FUNCTIONAL"
+    # Only Poppy runs force a register inside the block, which sign-off's build may not do.
+    if [ "$simulator" = "poppy" ]; then
+        echo "+define+SNIPEFLY_TB_FORCE"
+    fi
     echo "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
     echo "$sram/RM_IHPSG13_1P_512x64_c2_bm_bist.v"
     echo "$cells/sg13g2_udp.v"
