@@ -8,7 +8,9 @@ TOOLS_MK := 1
 PROJECT_DIR ?= $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
 FLOW_BUILD  ?= $(PROJECT_DIR)/build/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
-RTL_FILES   ?= $(sort $(wildcard $(PROJECT_DIR)/rtl/*.v $(PROJECT_DIR)/rtl/*.sv))
+# Release 1.0's RTL builds the layout that the release 1.1 ECO starts from.
+RTL_FILES   ?= $(sort $(wildcard $(PROJECT_DIR)/release/1.0/rtl/*.v))
+ECO_RTL_FILES ?= $(sort $(wildcard $(PROJECT_DIR)/rtl/*.v $(PROJECT_DIR)/rtl/*.sv))
 
 include $(PROJECT_DIR)/flow/stamps.mk
 
@@ -27,10 +29,7 @@ PNR_EXE  = /usr/local/bin/laypnr
 FLOW_THREADS ?= 8
 PNR_RUN  = $(PNR_EXE) -exit -threads $(FLOW_THREADS)
 
-# laypnr's tree builder delays a whole leaf tree to spare hold buffers on a
-# few paths into a later one (CTS-0957). The clock balance then pads every
-# other tap up to that tree, so hold repair takes those paths instead.
-export CTS_TOOL_ARGS = -no_tree_balance
+include $(PROJECT_DIR)/tools/cts.mk
 
 # --------------------------------------------------------------------------
 #  Synthesis
@@ -45,6 +44,19 @@ $(SYNTH_NETLIST): $(STAMP_DIR)/synth.sum
 	    gatesyn tools/synth.tcl $(SYNTH_DIR) $(SYNTH_SDC) $(RTL_FILES) > $(SYNTH_DIR)/synth.log 2>&1 \
 	    || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
 	grep -E 'FLOW-040|PROOF-001' $(SYNTH_DIR)/synth.log
+
+# The changed RTL of the ECO, by the same script
+ECO_SYNTH_DIR     = $(FLOW_BUILD)/synth_1_1
+ECO_SYNTH_NETLIST = $(ECO_SYNTH_DIR)/snipefly.v
+
+$(eval $(call content_stamp,eco_synth,$(ECO_RTL_FILES) $(SYNTH_SDC) $(PROJECT_DIR)/tools/synth.tcl))
+
+$(ECO_SYNTH_NETLIST): $(STAMP_DIR)/eco_synth.sum
+	mkdir -p $(ECO_SYNTH_DIR)
+	cd $(PROJECT_DIR) && PLATFORM_DIR=$(PLATFORM_DIR) \
+	    gatesyn tools/synth.tcl $(ECO_SYNTH_DIR) $(SYNTH_SDC) $(ECO_RTL_FILES) > $(ECO_SYNTH_DIR)/synth.log 2>&1 \
+	    || { tail -20 $(ECO_SYNTH_DIR)/synth.log; exit 1; }
+	grep -E 'FLOW-040|PROOF-001' $(ECO_SYNTH_DIR)/synth.log
 
 # Reference of the RTL for the equivalence proof, beside the stages that
 # synth.tcl writes.
@@ -89,24 +101,21 @@ equiv-synth: $(SYNTH_NETLIST) $(SYNTH_DIR)/reference.v
 	cd $$(realpath $(EQUIV_DIR)) && eqcheck --config job.yaml
 
 # --------------------------------------------------------------------------
-#  Equivalence of the final netlist
+#  Equivalence of the final netlists
 # --------------------------------------------------------------------------
 
 # Scan is compared in functional mode: scan_en is held at 0, and the chain
 # outputs, which the RTL ties low, leave both designs.
-EQUIV_FINAL_DIR = $(FLOW_BUILD)/equiv_final
-FINAL_NETLIST   = $(FLOW_BUILD)/final/snipefly.v
-
-.PHONY: equiv-final
-equiv-final: $(FINAL_NETLIST)
-	rm -rf $(EQUIV_FINAL_DIR) && mkdir -p $(EQUIV_FINAL_DIR)/in
+# $(1) folder, $(2) netlist, $(3) RTL
+define equiv_layout
+	rm -rf $(1) && mkdir -p $(1)/in
 	gatesyn ref --top snipefly -G GROUPS=4 --remove-port scan_out \
 	    --lib $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 	    --lib $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(SRAM_VIEW)_slow_1p08V_125C.lib \
-	    --findings $(EQUIV_FINAL_DIR)/reference.findings -o $(EQUIV_FINAL_DIR)/in/reference.v $(RTL_FILES)
+	    --findings $(1)/reference.findings -o $(1)/in/reference.v $(3)
 	sed -e 's/^ *scan_out);$$/    );/' -e 's/^\( *scan_in\),$$/\1/' -e 's/^ output \[7:0\] scan_out;/ wire [7:0] scan_out;/' \
-	    $(FINAL_NETLIST) > $(EQUIV_FINAL_DIR)/in/snipefly.v
-	! grep -q '^ output \[7:0\] scan_out;' $(EQUIV_FINAL_DIR)/in/snipefly.v
+	    $(2) > $(1)/in/snipefly.v
+	! grep -q '^ output \[7:0\] scan_out;' $(1)/in/snipefly.v
 	printf '%s\n' \
 	    "input_paths:" "  - ['in/reference.v', 'in/reference.v.boxes']" "  - ['in/snipefly.v', 'in/reference.v.boxes']" \
 	    "verilog_design1_top: snipefly" \
@@ -121,7 +130,22 @@ equiv-final: $(FINAL_NETLIST)
 	    "threads: $(FLOW_THREADS)" \
 	    "budget_wall_s: 2400" \
 	    "report_json: report.json" \
-	    "log_file: eqcheck.log" > $(EQUIV_FINAL_DIR)/job.yaml
-	cd $$(realpath $(EQUIV_FINAL_DIR)) && eqcheck --config job.yaml
+	    "log_file: eqcheck.log" > $(1)/job.yaml
+	cd $$(realpath $(1)) && eqcheck --config job.yaml
+endef
+
+# Release 1.0's layout against its RTL, and release 1.1's ECO'd layout
+# against the changed RTL
+EQUIV_FINAL_DIR = $(FLOW_BUILD)/equiv_final
+FINAL_NETLIST   = $(FLOW_BUILD)/final/snipefly.v
+EQUIV_ECO_DIR   = $(FLOW_BUILD)/equiv_eco
+ECO_NETLIST     = $(FLOW_BUILD)/release_1_1/snipefly.v
+
+.PHONY: equiv-final equiv-eco
+equiv-final: $(FINAL_NETLIST)
+	$(call equiv_layout,$(EQUIV_FINAL_DIR),$(FINAL_NETLIST),$(RTL_FILES))
+
+equiv-eco: $(ECO_NETLIST)
+	$(call equiv_layout,$(EQUIV_ECO_DIR),$(ECO_NETLIST),$(ECO_RTL_FILES))
 
 endif
