@@ -31,6 +31,9 @@ PNR_RUN  = $(PNR_EXE) -exit -threads $(FLOW_THREADS)
 
 include $(PROJECT_DIR)/tools/cts.mk
 
+# Repair settings that the functional ECO sources before its timing repair
+export ECO_REPAIR_TCL = $(PROJECT_DIR)/tools/eco_repair.tcl
+
 # --------------------------------------------------------------------------
 #  Synthesis
 # --------------------------------------------------------------------------
