@@ -15,12 +15,15 @@ include flow/flow.mk
 include tools/bench.mk
 include tools/mutant_equiv.mk
 include scripts/checks.mk
+include scripts/spares.mk
 include scripts/views.mk
 include scripts/feed.mk
 
 # ----------------------------------------------------------------------------
 # Sign-off runs
 # ----------------------------------------------------------------------------
+
+SPARE_CHECKS = spare-reach spare-reach-negative
 
 # Lock, design files, the testbench, coverage and mutants on the RTL.
 signoff-bench:
@@ -30,24 +33,37 @@ signoff-bench:
 early: $(FLOW_BUILD)/placed.def
 	signoff run $(SIGNOFF_CFG) --early $(FLOW_BUILD)/placed.def -j 4 --out $(SIGNOFF_OUT)/early
 
-# The release sign-off on the final layout, then the own checks that read
-# its results: outline and scan targets, scan shift, electromigration, clock
-# tree, scan enable, TopMetal layers, the layout gate, the final equivalence
-# proof, and IR drop fed at the chip's straps. The release compares its
+# The release sign-off of release 1.1, the ECO'd layout, then the own checks
+# that read its results: outline and scan targets, scan shift,
+# electromigration, clock tree, scan enable, TopMetal layers, the layout
+# gate, the equivalence of both releases' final netlists, the spare cells'
+# reach, and IR drop fed at the chip's straps. The release compares its
 # figures with runs/signoff.csv, which only a run of its own may write.
-.PHONY: signoff-record
-signoff: final views
+.PHONY: signoff-record signoff-1.0
+signoff: final eco-function views
 	signoff run $(SIGNOFF_CFG) --release -j 12 --out $(SIGNOFF_OUT)/full; status=$$?; \
-	$(MAKE) checks scan-enable-timing-negative flow-gate check-floorplan-routed equiv-final ir-feed em-feed || status=1; exit $$status
+	$(MAKE) checks scan-enable-timing-negative flow-gate check-floorplan-routed equiv-final equiv-eco \
+	    $(SPARE_CHECKS) ir-feed em-feed || status=1; exit $$status
 
-signoff-record: final views
+signoff-record: final eco-function views
 	signoff run $(SIGNOFF_CFG) --record -j 12 --out $(SIGNOFF_OUT)/full
 
-# The kit's extra DRC rules on the final GDS, apart from the sign-off run
-# because they take over an hour on one core.
-.PHONY: full-drc
-full-drc: final
-	signoff run signoff/snipefly_full_drc.toml --only drc -j 2 --out $(SIGNOFF_OUT)/full_drc
+# Release 1.0, the start of the ECO, with its own RTL
+signoff-1.0: final
+	signoff run signoff/snipefly_1_0.toml --release -j 12 --out $(SIGNOFF_OUT)/full_1_0
+
+# The kit's extra DRC rules, apart from the sign-off run. With more than two
+# jobs the sign-off command cuts the deck into parts by rule and runs up to
+# four at once, the latch-up rules in parts of their own; with two or fewer
+# it runs the deck whole on one core, which took over five hours here. Each
+# part holds 2 to 4 GB.
+.PHONY: full-drc full-drc-1.0
+full-drc: eco-function
+	signoff run signoff/snipefly_full_drc.toml --only drc -j 8 --out $(SIGNOFF_OUT)/full_drc
+
+full-drc-1.0: final
+	signoff run signoff/snipefly_full_drc.toml -D layout=final -D synth=synth --only drc -j 8 \
+	    --out $(SIGNOFF_OUT)/full_drc_1_0
 
 # ----------------------------------------------------------------------------
 # Tests run on every landing
@@ -58,41 +74,42 @@ full-drc: final
 test: model-check model-fault-check signoff-bench bench-groups bench-random xcheck xcheck-negative
 	$(MAKE) synth equiv-synth
 	$(MAKE) place check-floorplan check-floorplan-negative early checks-placed
-	$(MAKE) final flow-gate flow-gate-negative check-floorplan-routed check-floorplan-routed-negative \
-	    equiv-final scan-shift checks-negative
+	$(MAKE) final equiv-final
+	$(MAKE) eco-function flow-gate flow-gate-negative check-floorplan-routed check-floorplan-routed-negative \
+	    equiv-eco scan-shift checks-negative $(SPARE_CHECKS)
 
 # ----------------------------------------------------------------------------
 # Gate on the flow's last layout
 # ----------------------------------------------------------------------------
 
 GATE_DIR     := build/gate
-GATE_REPORTS := $(ORFS_WORK)/reports/ihp-sg13g2/snipefly/base
+GATE_REPORTS := $(ECO_REPORTS)
 GATE_LEFS    := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
                 $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef
-GATE_RUN      = GATE_LEFS="$(GATE_LEFS)" GATE_DEF=$(FLOW_BUILD)/final/snipefly.def \
+GATE_RUN      = GATE_LEFS="$(GATE_LEFS)" GATE_DEF=$(RELEASE_DIR)/snipefly.def \
                 openroad -no_init -no_splash -threads 4 -exit scripts/flow_gate.tcl
 
 .PHONY: flow-gate flow-gate-negative
 
 # Illegal macros, unconnected supplies, unrouted nets, router violations and
 # negative slack, each unless signoff/pending lists it
-flow-gate: $(FLOW_BUILD)/final/snipefly.gds
+flow-gate: $(RELEASE_DIR)/snipefly.gds
 	mkdir -p $(GATE_DIR)
 	$(GATE_RUN) > $(GATE_DIR)/gate.log 2>&1 || { tail -20 $(GATE_DIR)/gate.log; exit 1; }
 	python3 scripts/flow_gate.py --gate-log $(GATE_DIR)/gate.log \
-	    --metrics $(ORFS_WORK)/logs/ihp-sg13g2/snipefly/base/6_report.json \
-	    --drc $(GATE_REPORTS)/5_route_drc.rpt $(GATE_REPORTS)/eco_route_drc.rpt \
-	    --grt-log $(ORFS_WORK)/logs/ihp-sg13g2/snipefly/base/5_1_grt.log
+	    --metrics $(ECO_LOGS)/6_report.json \
+	    --drc $(GATE_REPORTS)/eco_function_drc.rpt \
+	    --grt-log $(ECO_LOGS)/6_0_eco_function.log
 
 # Each deliberate fault must fail the gate
-flow-gate-negative: $(FLOW_BUILD)/final/snipefly.gds
+flow-gate-negative: $(RELEASE_DIR)/snipefly.gds
 	mkdir -p $(GATE_DIR)
 	for fault in unrouted supply macro; do \
 	    GATE_BREAK=$$fault $(GATE_RUN) > $(GATE_DIR)/bad_$$fault.log 2>&1 || exit 1; \
 	    if python3 scripts/flow_gate.py --gate-log $(GATE_DIR)/bad_$$fault.log \
-	        --metrics $(ORFS_WORK)/logs/ihp-sg13g2/snipefly/base/6_report.json \
-	        --drc $(GATE_REPORTS)/5_route_drc.rpt $(GATE_REPORTS)/eco_route_drc.rpt \
-	        --grt-log $(ORFS_WORK)/logs/ihp-sg13g2/snipefly/base/5_1_grt.log \
+	        --metrics $(ECO_LOGS)/6_report.json \
+	        --drc $(GATE_REPORTS)/eco_function_drc.rpt \
+	        --grt-log $(ECO_LOGS)/6_0_eco_function.log \
 	        > $(GATE_DIR)/bad_$$fault.txt; then \
 	        echo "FLOW GATE NEGATIVE FAIL: $$fault was not caught"; exit 1; \
 	    fi; \

@@ -8,6 +8,16 @@ include $(PROJECT_DIR)/tools/tools.mk
 FLOW_DIR     = $(PROJECT_DIR)/flow
 ORFS_WORK    = $(FLOW_BUILD)/orfs
 ORFS_RESULTS = $(ORFS_WORK)/results/ihp-sg13g2/snipefly/base
+
+# Release 1.1 is release 1.0's layout after the functional ECO, in a flow
+# variant of its own. Its layout is the one that the views, the timing
+# classes, the pictures and the project's checks read.
+ECO_VARIANT = release_1_1
+ECO_RESULTS = $(ORFS_WORK)/results/ihp-sg13g2/snipefly/$(ECO_VARIANT)
+ECO_REPORTS = $(ORFS_WORK)/reports/ihp-sg13g2/snipefly/$(ECO_VARIANT)
+ECO_LOGS    = $(ORFS_WORK)/logs/ihp-sg13g2/snipefly/$(ECO_VARIANT)
+ECO_BUILD   = $(FLOW_BUILD)/release_1_1
+RELEASE_DIR = $(ECO_BUILD)
 FLOW_SCRIPTS = $(addprefix $(FLOW_DIR)/,config.mk geometry.tcl floorplan.tcl tracks.tcl pins.tcl \
     scan.tcl scan_cells.tcl macros.tcl rows.tcl anchors.tcl pdn.tcl fastroute.tcl layer_rc.tcl parasitics.tcl)
 
@@ -24,7 +34,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_BUILD) -f $(FLOW_HOME)/Makefile \
 $(eval $(call content_stamp,flow_synth,$(SYNTH_SDC)))
 $(eval $(call content_stamp,floorplan,$(FLOW_SCRIPTS)))
 $(eval $(call content_stamp,place,$(FLOW_DIR)/scan_stitch.tcl))
-$(eval $(call content_stamp,cts,$(addprefix $(FLOW_DIR)/,clock_tree.tcl cts.tcl sram_clocks.tcl) $(PROJECT_DIR)/tools/tools.mk))
+$(eval $(call content_stamp,cts,$(addprefix $(FLOW_DIR)/,clock_tree.tcl cts.tcl sram_clocks.tcl) $(PROJECT_DIR)/tools/cts.mk))
 $(eval $(call content_stamp,grt,$(addprefix $(FLOW_DIR)/,global_route.tcl fastroute.tcl after_global_route.tcl)))
 $(eval $(call content_stamp,eco,$(FLOW_DIR)/eco.tcl $(FLOW_DIR)/parasitics.tcl))
 $(eval $(call content_stamp,views,$(FLOW_DIR)/views.tcl $(FLOW_DIR)/parasitics.tcl))
@@ -129,6 +139,64 @@ $(FINAL_DIR)/snipefly.gds: $(FLOW_BUILD)/eco.def
 	cp $(ORFS_RESULTS)/6_final.gds $@
 
 # --------------------------------------------------------------------------
+#  Release 1.1: functional ECO on release 1.0's routed layout
+# --------------------------------------------------------------------------
+
+# The patch is taken from the syntheses of both releases and applied to
+# release 1.0's final database.
+SPARES_TCL  = $(wildcard $(FLOW_DIR)/spares.tcl)
+
+$(eval $(call content_stamp,eco_patch,$(FLOW_DIR)/eco_patch.py))
+$(eval $(call content_stamp,eco_function,$(FLOW_DIR)/eco_function.tcl $(FLOW_DIR)/parasitics.tcl \
+    $(FLOW_DIR)/scan_cells.tcl $(SPARES_TCL) $(ECO_REPAIR_TCL)))
+
+.PHONY: eco-function
+eco-function: $(ECO_BUILD)/snipefly.gds
+
+$(ECO_BUILD)/patch.tcl: $(SYNTH_NETLIST) $(ECO_SYNTH_NETLIST) $(FINAL_DIR)/snipefly.gds $(STAMP_DIR)/eco_patch.sum
+	mkdir -p $(ECO_BUILD)
+	python3 $(FLOW_DIR)/eco_patch.py --liberty $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+	    --old $(SYNTH_NETLIST) --new $(ECO_SYNTH_NETLIST) --routed $(FINAL_DIR)/snipefly.v \
+	    --tcl $@ --report $(ECO_BUILD)/patch.rpt
+
+$(ECO_BUILD)/snipefly.gds: $(ECO_BUILD)/patch.tcl $(STAMP_DIR)/eco_function.sum
+	mkdir -p $(ECO_RESULTS)
+	cp $(ORFS_RESULTS)/6_final.odb $(ECO_RESULTS)/6_0_start.odb
+	cp $(ORFS_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_0_start.sdc
+	ECO_PATCH=$(ECO_BUILD)/patch.tcl SPARES_TCL=$(SPARES_TCL) \
+	SCAN_CHAINS=$(ORFS_WORK)/reports/ihp-sg13g2/snipefly/base/scan_chains.rpt \
+	    $(ORFS) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=$(FLOW_DIR)/eco_function.tcl \
+	    RUN_LOG_NAME_STEM=6_0_eco_function > $(ECO_BUILD)/eco_run.log 2>&1 \
+	    || { tail -20 $(ECO_BUILD)/eco_run.log; exit 1; }
+	grep -E '^(start|patch|cells|round)' $(ECO_REPORTS)/eco_function.rpt
+	cp $(ORFS_RESULTS)/5_route.sdc $(ECO_RESULTS)/5_route.sdc
+	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-6_final.sdc do-6_report do-gds > $(ECO_BUILD)/final_run.log 2>&1 \
+	    || { tail -20 $(ECO_BUILD)/final_run.log; exit 1; }
+	cp $(ECO_RESULTS)/6_final.def $(ECO_BUILD)/snipefly.def
+	cp $(ECO_RESULTS)/6_final.v   $(ECO_BUILD)/snipefly.v
+	cp $(ECO_RESULTS)/6_final.gds $@
+
+# The sign-off settings that hold the ECO'd layout to release 1.0 name each
+# removed gate and each new register. They are committed, and must match
+# the patch; a copy with one name left out must fail.
+ECO_FROZEN = $(PROJECT_DIR)/signoff/snipefly_eco.toml
+
+.PHONY: eco-frozen-config eco-frozen-check eco-frozen-check-negative
+eco-frozen-config: $(ECO_BUILD)/patch.tcl
+	python3 $(FLOW_DIR)/eco_frozen.py $(ECO_BUILD)/patch.rpt --out $(ECO_FROZEN)
+
+eco-frozen-check: $(ECO_BUILD)/patch.tcl
+	python3 $(FLOW_DIR)/eco_frozen.py $(ECO_BUILD)/patch.rpt --check $(ECO_FROZEN)
+
+eco-frozen-check-negative: $(ECO_BUILD)/patch.tcl
+	mkdir -p $(ECO_BUILD)/negative
+	sed '0,/^    "_/{/^    "_/d}' $(ECO_FROZEN) > $(ECO_BUILD)/negative/snipefly_eco.toml
+	! cmp -s $(ECO_FROZEN) $(ECO_BUILD)/negative/snipefly_eco.toml
+	if python3 $(FLOW_DIR)/eco_frozen.py $(ECO_BUILD)/patch.rpt --check $(ECO_BUILD)/negative/snipefly_eco.toml; then \
+	    echo "FAIL eco_frozen: a list without one removed gate passed"; exit 1; fi
+	echo "PASS eco_frozen: the list without one removed gate was refused"
+
+# --------------------------------------------------------------------------
 #  Hand-off views
 # --------------------------------------------------------------------------
 
@@ -136,20 +204,20 @@ VIEWS_DIR = $(FLOW_BUILD)/views
 
 # $(1) view, $(2) corners loaded
 define write_view
-	$(ORFS) run RUN_SCRIPT=$(FLOW_DIR)/views.tcl RUN_LOG_NAME_STEM=7_view_$(1) CORNERS="$(2)" \
+	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=$(FLOW_DIR)/views.tcl RUN_LOG_NAME_STEM=7_view_$(1) CORNERS="$(2)" \
 	    VIEW=$(1) VIEWS_DIR=$(VIEWS_DIR) > $(VIEWS_DIR)/$(1).log 2>&1 || { tail -20 $(VIEWS_DIR)/$(1).log; exit 1; }
 endef
 
 .PHONY: views
 views: $(VIEWS_DIR)/snipefly_fast.lib views-check views-check-negative
 
-$(VIEWS_DIR)/snipefly_fast.lib: $(FINAL_DIR)/snipefly.gds $(STAMP_DIR)/views.sum
+$(VIEWS_DIR)/snipefly_fast.lib: $(RELEASE_DIR)/snipefly.gds $(STAMP_DIR)/views.sum
 	mkdir -p $(VIEWS_DIR)
 	$(call write_view,abstract,slow fast)
 	$(call write_view,shift,slow fast)
 	$(call write_view,slow,slow)
 	$(call write_view,fast,fast)
-	cp $(FINAL_DIR)/snipefly.gds $(VIEWS_DIR)/snipefly.gds
+	cp $(RELEASE_DIR)/snipefly.gds $(VIEWS_DIR)/snipefly.gds
 	ls -l $(VIEWS_DIR)
 
 # --------------------------------------------------------------------------
@@ -185,8 +253,8 @@ $(FLOW_BUILD)/reports/cts/classes.txt: $(FLOW_BUILD)/cts.def $(TIMING_SCRIPTS)
 	$(call report_timing,4_cts,$(dir $@),1,$(SYNTH_SDC),placement)
 
 # After routing, each mode is timed at both corners on extracted wires.
-$(FLOW_BUILD)/reports/route/%/classes.txt: $(FINAL_DIR)/snipefly.gds $(TIMING_SCRIPTS) $(PROJECT_DIR)/constraints/%.sdc
-	$(call report_timing,6_final,$(dir $@),1,$(PROJECT_DIR)/constraints/$*.sdc,extracted)
+$(FLOW_BUILD)/reports/route/%/classes.txt: $(RELEASE_DIR)/snipefly.gds $(TIMING_SCRIPTS) $(PROJECT_DIR)/constraints/%.sdc
+	$(call report_timing,../$(ECO_VARIANT)/6_final,$(dir $@),1,$(PROJECT_DIR)/constraints/$*.sdc,extracted)
 
 # --------------------------------------------------------------------------
 #  Pictures
@@ -206,9 +274,9 @@ $(PICTURES)/placed.png: $(FLOW_BUILD)/placed.def $(FLOW_DIR)/picture.tcl
 	    openroad -exit -no_init $(FLOW_DIR)/picture.tcl > $(PICTURES)/placed.log 2>&1
 
 # The routed picture shows the top signal layer over the cells.
-$(PICTURES)/routed.png: $(FINAL_DIR)/snipefly.gds $(FLOW_DIR)/picture.tcl
+$(PICTURES)/routed.png: $(RELEASE_DIR)/snipefly.gds $(FLOW_DIR)/picture.tcl
 	mkdir -p $(PICTURES)
-	DEF_FILE=$(FINAL_DIR)/snipefly.def IMAGE_FILE=$@ IMAGE_WIDTH=2000 LAYERS="Metal5" $(PICTURE) \
+	DEF_FILE=$(RELEASE_DIR)/snipefly.def IMAGE_FILE=$@ IMAGE_WIDTH=2000 LAYERS="Metal5" $(PICTURE) \
 	    openroad -exit -no_init $(FLOW_DIR)/picture.tcl > $(PICTURES)/routed.log 2>&1
 
 $(PICTURES)/%_small.png: $(PICTURES)/%.png
@@ -245,18 +313,18 @@ check-floorplan: $(FLOW_BUILD)/placed.def
 	    status=$$?; grep -E '^(pass|MISS) |CHECK' $(FLOW_BUILD)/check_floorplan.log; exit $$status
 
 # The routed layout is held to one point of utilization either way.
-check-floorplan-routed: $(FINAL_DIR)/snipefly.gds
-	STAGE=routed DEF_FILE=$(FINAL_DIR)/snipefly.def $(CHECK_FLOORPLAN) > $(FLOW_BUILD)/check_floorplan_routed.log 2>&1; \
+check-floorplan-routed: $(RELEASE_DIR)/snipefly.gds
+	STAGE=routed DEF_FILE=$(RELEASE_DIR)/snipefly.def $(CHECK_FLOORPLAN) > $(FLOW_BUILD)/check_floorplan_routed.log 2>&1; \
 	    status=$$?; grep -E '^(pass|MISS) |CHECK' $(FLOW_BUILD)/check_floorplan_routed.log; exit $$status
 
 # The routed check must refuse the same layout with the top 4% of its rows
 # taken away, which leaves the cells at about 58% of a smaller core.
-check-floorplan-routed-negative: $(FINAL_DIR)/snipefly.gds
+check-floorplan-routed-negative: $(RELEASE_DIR)/snipefly.gds
 	mkdir -p $(FLOW_BUILD)/negative
-	top=$$(awk '$$1 == "ROW" { if ($$5 > top) top = $$5 } END { print top }' $(FINAL_DIR)/snipefly.def); \
-	bottom=$$(awk '$$1 == "ROW" { if (low == "" || $$5 < low) low = $$5 } END { print low }' $(FINAL_DIR)/snipefly.def); \
+	top=$$(awk '$$1 == "ROW" { if ($$5 > top) top = $$5 } END { print top }' $(RELEASE_DIR)/snipefly.def); \
+	bottom=$$(awk '$$1 == "ROW" { if (low == "" || $$5 < low) low = $$5 } END { print low }' $(RELEASE_DIR)/snipefly.def); \
 	awk -v cut=$$(( top - (top - bottom) * 4 / 100 )) '!($$1 == "ROW" && $$5 > cut)' \
-	    $(FINAL_DIR)/snipefly.def > $(FLOW_BUILD)/negative/small_core.def
+	    $(RELEASE_DIR)/snipefly.def > $(FLOW_BUILD)/negative/small_core.def
 	if STAGE=routed DEF_FILE=$(FLOW_BUILD)/negative/small_core.def $(CHECK_FLOORPLAN) \
 	    > $(FLOW_BUILD)/negative/small_core.log 2>&1; then \
 	    echo "check_floorplan passed a routed layout over its utilization"; exit 1; fi

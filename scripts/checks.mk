@@ -21,8 +21,8 @@ CHECK_LIBS_fast = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
                   $(CHECK_SRAM_DIR)/lib/$(SRAM_VIEW)_fast_1p32V_m55C.lib
 
 # Final views, and the layout as placed
-FINAL_DEF  ?= $(FLOW_BUILD)/final/snipefly.def
-FINAL_GDS  ?= $(FLOW_BUILD)/final/snipefly.gds
+FINAL_DEF  ?= $(RELEASE_DIR)/snipefly.def
+FINAL_GDS  ?= $(RELEASE_DIR)/snipefly.gds
 PLACED_DEF ?= $(FLOW_BUILD)/placed.def
 
 # Runs a check on a bad input and passes only if the check fails.
@@ -49,8 +49,8 @@ checks-negative: scan-stitch-negative scan-shift-negative em-check-negative \
 # global placement.
 SCAN_ODB     ?= $(FLOW_RESULTS)/3_3_place_gp.odb
 SCAN_SDC     ?= $(FLOW_RESULTS)/2_floorplan.sdc
-SCAN_NETLIST ?= $(FLOW_BUILD)/final/snipefly.v
-SCAN_CHAINS  ?= $(FLOW_BUILD)/orfs/reports/ihp-sg13g2/snipefly/base/scan_chains.rpt
+SCAN_NETLIST ?= $(RELEASE_DIR)/snipefly.v
+SCAN_CHAINS  ?= $(FLOW_BUILD)/orfs/reports/ihp-sg13g2/snipefly/release_1_1/scan_chains.rpt
 
 SCAN_NETLIST_RUN = PLATFORM_DIR=$(PLATFORM_DIR) LIB_FILES="$(CHECK_LIBS_slow)" \
     ODB_FILE=$(SCAN_ODB) SDC_FILE=$(SCAN_SDC) STITCH_TCL=$(PROJECT_DIR)/flow/scan_stitch.tcl \

@@ -11,7 +11,7 @@ import sys
 from pathlib import Path
 
 CONFIG_NAME = "snipefly"
-INCLUDES = ["signoff/snipefly.limits.toml", "signoff/snipefly_base.toml"]
+INCLUDES = ["signoff/snipefly.limits.toml", "signoff/snipefly_base.toml", "signoff/snipefly_views.toml"]
 RULES = "$PDK_ROOT/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks/sg13g2_tech_default.json"
 # A rectangle this many times longer than wide is a strap, not a stub.
 STRAP_ASPECT = 10

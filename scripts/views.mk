@@ -10,7 +10,7 @@ endif
 VIEWS_DIR       ?= $(FLOW_BUILD)/views
 VIEWS_CHECK_DIR  = $(FLOW_BUILD)/views_check
 VIEWS_NEGATIVE   = $(VIEWS_CHECK_DIR)/negative
-PROVEN_NETLIST  ?= $(FLOW_BUILD)/equiv_final/in/snipefly.v
+PROVEN_NETLIST  ?= $(FLOW_BUILD)/equiv_eco/in/snipefly.v
 VIEWS_BUILT      = $(VIEWS_DIR)/snipefly_fast.lib
 
 CHECK_LEF = $(CHECKS_PYTHON) $(CHECKS_DIR)/check_lef.py --tech-lef $(CHECK_TECH_LEF) --def $(FINAL_DEF)
@@ -22,7 +22,7 @@ flat_timing_run = CORNER=$(1) LEF_FILES="$(CHECK_LEFS)" LIB_FILES="$(CHECK_LIBS_
 
 COMPARE_TIMING = $(CHECKS_PYTHON) $(CHECKS_DIR)/compare_timing_model.py --sdc $(VIEWS_DIR)/snipefly_func.sdc
 
-CHECK_NETLIST = $(CHECKS_PYTHON) $(CHECKS_DIR)/check_netlist.py --final $(FLOW_BUILD)/final/snipefly.v \
+CHECK_NETLIST = $(CHECKS_PYTHON) $(CHECKS_DIR)/check_netlist.py --final $(RELEASE_DIR)/snipefly.v \
     --from-def $(VIEWS_CHECK_DIR)/def_netlist.v --proven $(PROVEN_NETLIST)
 
 .PHONY: views-check views-check-negative views-check-lef views-check-timing views-check-netlist

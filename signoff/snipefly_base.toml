@@ -1,17 +1,7 @@
 # ============================================================================
-# snipefly_base.toml : design, layout views, modes, memories, scan and
-# crossings of the flat block, shared by every sign-off configuration
+# snipefly_base.toml : modes, memories, scan and crossings of the block
 # ============================================================================
-design  = "design.json"
 patience = 4
-
-# ----------------------------------------------------------------------------
-# Layout views
-# ----------------------------------------------------------------------------
-[files]
-synth = "build/flow/synth/snipefly.v"
-def   = "build/flow/final/snipefly.def"
-gds   = "build/flow/final/snipefly.gds"
 
 # ----------------------------------------------------------------------------
 # Modes
