@@ -159,6 +159,20 @@ proc ::spares::free_clock {net} {
     return 0
 }
 
+# Distance to the nearest leaf with room
+proc ::spares::leaf_distance {x y} {
+    namespace upvar ::spares leaves leaves
+    set best_distance 1e9
+    dict for {name leaf} $leaves {
+        lassign $leaf room points
+        if {$room < 1} continue
+        foreach point $points {
+            set best_distance [expr {min($best_distance, abs([lindex $point 0] - $x) + abs([lindex $point 1] - $y))}]
+        }
+    }
+    return $best_distance
+}
+
 # The nearest leaf with room, taken by one more sink
 proc ::spares::take_leaf {x y} {
     namespace upvar ::spares leaves leaves
@@ -249,6 +263,7 @@ proc ::spares::run {} {
     set aim          260.0
     set bin          20.0
     set fanout_limit 8
+    set max_leaf     200.0
 
     # One cluster
     set recipe {
@@ -586,7 +601,11 @@ proc ::spares::run {} {
         set clocks {}
         set made {}
 
+        # A flop whose clock stub would run over max_leaf breaks the clock
+        # slew limit (158 ps for 150 at 287 um), so such a cluster has none.
+        set flop_room [expr {[leaf_distance $x $y] <= $max_leaf}]
         foreach {cell kind number} $recipe {
+            if {$kind eq "sdff" && !$flop_room} continue
             for {set copy 1} {$copy <= $number} {incr copy} {
                 set inst [new_cell ${prefix}_${kind}_$copy $cell $x $y]
                 dict incr made $kind
