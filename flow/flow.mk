@@ -252,6 +252,13 @@ $(FLOW_BUILD)/reports/place/classes.txt: $(FLOW_BUILD)/placed.def $(TIMING_SCRIP
 $(FLOW_BUILD)/reports/cts/classes.txt: $(FLOW_BUILD)/cts.def $(TIMING_SCRIPTS)
 	$(call report_timing,4_cts,$(dir $@),1,$(SYNTH_SDC),placement)
 
+# Release 1.0's layout, the start of the ECO, by the same classes
+.PHONY: route-timing-1.0
+route-timing-1.0: $(FLOW_BUILD)/reports/route_1_0/func/classes.txt
+
+$(FLOW_BUILD)/reports/route_1_0/%/classes.txt: $(FINAL_DIR)/snipefly.gds $(TIMING_SCRIPTS) $(PROJECT_DIR)/constraints/%.sdc
+	$(call report_timing,6_final,$(dir $@),1,$(PROJECT_DIR)/constraints/$*.sdc,extracted)
+
 # After routing, each mode is timed at both corners on extracted wires.
 $(FLOW_BUILD)/reports/route/%/classes.txt: $(RELEASE_DIR)/snipefly.gds $(TIMING_SCRIPTS) $(PROJECT_DIR)/constraints/%.sdc
 	$(call report_timing,../$(ECO_VARIANT)/6_final,$(dir $@),1,$(PROJECT_DIR)/constraints/$*.sdc,extracted)

@@ -100,11 +100,18 @@ set classes {
     "port to core crossing"           {cells {u_reg_port.req_toggle* u_reg_port.hold_*}} {cells {*}}
     "core to port crossing"           {cells {u_reg_port.ack_toggle* u_reg_port.rdata_hold* u_regs.irq_level*}} {cells {*}}
     "reset inputs"                    {ports {rst_n reg_rst_n}}              {cells {*}}
+    "clip flags to register file"     {cells {*u_group.out_clip* *u_group.out_valid*}} {cells {u_regs.clip_seen*}}
+    "clip count"                      {cells {u_regs.clip_*}}                {cells {u_regs.clip_count* u_regs.status_sticky*}}
+    "register file"                   {cells {*}}                            {cells {u_regs.*}}
 }
 
 set table [open $report/classes.txt w]
 puts $table [format "%-34s %9s  %s" class "slack/ns" "start -> end"]
 foreach {label from to} $classes {
+    if {![llength [points {*}$from]] || ![llength [points {*}$to]]} {
+        puts $table [format "%-34s %9s" $label "no cells"]
+        continue
+    }
     set paths [find_timing_paths -path_delay max -scenes slow -group_path_count 1 \
         -from [points {*}$from] -to [points {*}$to]]
     if {![llength $paths]} {

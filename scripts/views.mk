@@ -67,7 +67,7 @@ $(VIEWS_CHECK_DIR)/def_netlist.v: $(FINAL_DEF) $(CHECKS_DIR)/write_def_netlist.t
 	    || { tail -5 $(VIEWS_CHECK_DIR)/def_netlist.log; echo "FAIL views_check: no netlist from the DEF"; exit 1; }
 	mv $@.new $@
 
-views-check-netlist: $(VIEWS_BUILT) $(VIEWS_CHECK_DIR)/def_netlist.v equiv-final
+views-check-netlist: $(VIEWS_BUILT) $(VIEWS_CHECK_DIR)/def_netlist.v equiv-eco
 	$(CHECK_NETLIST) --view $(VIEWS_DIR)/snipefly.v --record $(VIEWS_CHECK_DIR)/netlist.sha256
 
 # --------------------------------------------------------------------------
