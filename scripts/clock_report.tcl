@@ -97,8 +97,10 @@ if {$mode eq "propagated"} {
     foreach line [split $text \n] {
         set pin [string trim $line]
         if {$pin eq "" || [string match Found* $pin]} continue
+        # An open output, such as a spare gate's, has no net at all.
         set net [get_nets -quiet -of_objects [get_pins -quiet $pin]]
-        if {$net ne "" && [string map {\\ ""} [get_full_name $net]] in $names} {
+        if {$net in {"" NULL}} continue
+        if {[string map {\\ ""} [get_full_name $net]] in $names} {
             incr missing
         }
     }
