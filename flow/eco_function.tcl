@@ -424,6 +424,7 @@ puts $output "scan   $stitched flops stitched into chains 0 to 6"
 #  Routing of the changed nets
 # --------------------------------------------------------------------------
 
+set ::eco_routes 0
 proc reroute_changed {block before} {
     set after [net_shapes $block]
     set touched 0
@@ -435,7 +436,8 @@ proc reroute_changed {block before} {
         }
         incr touched
     }
-    global_route -end_incremental -allow_congestion
+    global_route -end_incremental -allow_congestion \
+        -congestion_report_file $::env(REPORTS_DIR)/eco_congestion_[incr ::eco_routes].rpt
     detailed_route -output_drc $::env(REPORTS_DIR)/eco_function_drc.rpt -verbose 1
     return $touched
 }
