@@ -25,6 +25,10 @@ include scripts/feed.mk
 
 SPARE_CHECKS = spare-reach spare-reach-negative
 
+# Jobs of a whole sign-off run; each takes memory, so fewer serve beside
+# other runs.
+SIGNOFF_JOBS ?= 12
+
 # Lock, design files, the testbench, coverage and mutants on the RTL.
 signoff-bench:
 	signoff run $(SIGNOFF_CFG) --only lock,design,bench,coverage,mutants -j 4 --out $(SIGNOFF_OUT)/bench
@@ -41,12 +45,12 @@ early: $(FLOW_BUILD)/placed.def
 # figures with runs/signoff.csv, which only a run of its own may write.
 .PHONY: signoff-record signoff-1.0
 signoff: final eco-function views
-	signoff run $(SIGNOFF_CFG) --release -j 12 --out $(SIGNOFF_OUT)/full; status=$$?; \
+	signoff run $(SIGNOFF_CFG) --release -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/full; status=$$?; \
 	$(MAKE) checks scan-enable-timing-negative flow-gate check-floorplan-routed equiv-final equiv-eco \
 	    $(SPARE_CHECKS) ir-feed em-feed || status=1; exit $$status
 
 signoff-record: final eco-function views
-	signoff run $(SIGNOFF_CFG) --record -j 12 --out $(SIGNOFF_OUT)/full
+	signoff run $(SIGNOFF_CFG) --record -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/full
 
 # Release 1.0, the start of the ECO, with its own RTL
 signoff-1.0: final

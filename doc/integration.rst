@@ -13,8 +13,9 @@ Snipefly-TDEC integration notes
 The block is a flat IHP SG13G2 hard macro of 2,631.36 x 2,400.3 um. It is
 handed over as the views below, all built by ``make views`` from a clean
 checkout into ``build/flow/views/``. Every figure in these notes names the
-run that gave it. Release 1.0 is the layout of run R11, built again from a
-clean checkout in run R12.
+run that gave it. Release 1.1 is release 1.0's layout (runs R11 and R12)
+after the functional ECO of run R14, and the views are those of release
+1.1.
 
 ==================  ===============================  ===========================================
 View                File                             Content
@@ -289,14 +290,22 @@ output of ``clk`` with the budget above.
 7. Test
 =======
 
-Every register of the block is a scan flop, and the eight chains below
-were stitched by location after placement (run R11).
+Every register of the block is a scan flop. The eight chains were
+stitched by location after placement in release 1.0 (1,650 or 1,651 flops
+on each ``clk`` chain, run R11). The ECO of release 1.1 put its 43 new
+registers and the 49 spare flops into chains 0 to 6, each just ahead of
+the nearest flop of release 1.0, which gives the lengths below (run R14).
 
 =======  ===========  =========  ==================================
 Chain    Clock        Length     Ports
 =======  ===========  =========  ==================================
-0 to 6   ``clk``      1,650 or   ``scan_in[0:6]``, ``scan_out[0:6]``
-                      1,651
+0        ``clk``      1,658      ``scan_in[0]``, ``scan_out[0]``
+1        ``clk``      1,656      ``scan_in[1]``, ``scan_out[1]``
+2        ``clk``      1,659      ``scan_in[2]``, ``scan_out[2]``
+3        ``clk``      1,692      ``scan_in[3]``, ``scan_out[3]``
+4        ``clk``      1,663      ``scan_in[4]``, ``scan_out[4]``
+5        ``clk``      1,658      ``scan_in[5]``, ``scan_out[5]``
+6        ``clk``      1,659      ``scan_in[6]``, ``scan_out[6]``
 7        ``reg_clk``  96         ``scan_in[7]``, ``scan_out[7]``
 =======  ===========  =========  ==================================
 
@@ -322,3 +331,171 @@ Firmware must observe four rules that follow from the block interface.
   apart, plus one cycle for each coefficient bank access during the scan.
 * After ``STATUS.PORT_ABORT``, the access that was acknowledged without
   confirmation must be repeated. It was performed at most once.
+
+8.1 Clip status (release 1.1)
+-----------------------------
+
+Release 1.1 adds the register bits below, so that firmware can tune each
+set's ``SET_SHIFT[s]`` (block interface, sections 3.1 and 5.2). A decoded
+output is clipped when its 16-bit saturation changes it, before the
+baseline is subtracted.
+
+===========  ==================  ======  ==================================================
+Address      Bits                Access  Use
+===========  ==================  ======  ==================================================
+0x000        ``ID[7:4]``         RO      REVISION, 1 in release 1.1 and 0 in release 1.0
+0x003        ``STATUS[6]``       W1C     CLIPPED, sticky, set by any clipped output
+0x004        ``IRQ_ENABLE[6]``   RW      brings CLIPPED onto ``rp_irq``
+0x00B        ``CLIP_COUNT``      RC      clipped outputs, 32 bits, wraps, cleared by a write
+===========  ==================  ======  ==================================================
+
+Firmware reads ``ID.REVISION`` before it uses the other three, because
+release 1.0 reads 0 at each of them. A shift that clips at the largest
+expected signal is one step too small for that set.
+
+9. Spare cells
+==============
+
+Release 1.1 carries 71 clusters of spare cells, 950 cells in all, in free
+sites beside the logic, so that a later change can be made in the metal
+layers alone. Every logic cell lies within 300 um of a cluster centre.
+Each cluster contains two inverters, two NAND2, two NOR2, one AND2, one
+OR2, one MUX2 and four tie cells, and 49 of them also a scan flop
+(``sg13g2_sdfrbpq_1``).
+The cells, the rule and its derivation are given in the specification,
+section 4.4.
+
+9.1 Names
+---------
+
+Every spare instance is named ``spare_c<NN>_<cell>_<n>``, where NN is the
+cluster and cell is one of ``inv``, ``nand2``, ``nor2``, ``and2``, ``or2``,
+``mux2``, ``sdff``, ``tielo`` and ``tiehi``. The nets from the tie cells
+are ``spare_c<NN>_lo_<n>`` and ``spare_c<NN>_hi_<n>``. The gates, tie
+cells and tie nets are ``dont_touch``. The flops are not, because a
+``dont_touch`` register stops the clock tree builder.
+
+9.2 Places
+----------
+
+The clusters are listed below with their centres, the unit that holds most
+of the named logic round them and the ``clk`` leaf net of their flop,
+with the distance from the centre to the nearest pin of that net. The
+table is written by ``scripts/spares_table.py`` from the report that
+``flow/spares.tcl`` writes in the ECO stage of release 1.1
+(``make spares-table``).
+
+=======  =======  =======  ===================  =========  =======================================
+Cluster  x (um)   y (um)   Unit                 Leaf (um)  Clock leaf nets
+=======  =======  =======  ===================  =========  =======================================
+c01      1,140.2  1,300.2  group 0              162        ``clknet_leaf_0_clk_free_tap_37732752``
+c02      1,240.2  1,920.2  group 1              0
+c03      1,880.2  1,200.2  group 2              0
+c04      1,800.2  2,020.2  group 3              0
+c05      280.2    1,220.2  register port        34         ``clknet_leaf_1_clk_free_tap_41932794``
+c06      800.2    480.2    register file        16         ``clknet_leaf_0_clk_free_tap_32732702``
+c07      860.2    1,040.2  sequencer            16         ``clknet_leaf_1_clk_free_tap_36532740``
+c08      1,320.2  180.2    spine                16         ``clknet_leaf_3_clk_free_tap_34532720``
+c09      1,320.2  460.2    spine                97         ``clknet_leaf_2_clk_free_tap_34332718``
+c10      1,320.2  760.2    spine                79         ``clknet_leaf_5_clk_free_tap_36232737``
+c11      1,320.2  1,060.2  spine                0
+c12      1,320.2  1,340.2  spine                167        ``clknet_leaf_0_clk_free_tap_38732762``
+c13      1,320.2  1,640.2  spine                131        ``clknet_leaf_2_clk_free_tap_38732762``
+c14      1,320.2  2,220.2  spine                82         ``clknet_leaf_0_clk_free_tap_39932774``
+c15      260.2    1,600.2  bank capture, 3      19         ``clknet_leaf_0_clk_free_tap_30232677``
+c16      240.2    2,120.2  delta                7          ``clknet_leaf_4_clk_free_tap_40532780``
+c17      2,360.2  800.2    bank capture, 5      23         ``clknet_leaf_6_clk_free_tap_30732682``
+c18      2,380.2  260.2    raw bank capture, 1  61         ``clknet_leaf_0_clk_free_tap_47432849``
+c19      2,360.2  1,580.2  bank capture, 6      15         ``clknet_leaf_5_clk_free_tap_31232687``
+c20      240.2    280.2    register file        26         ``clknet_leaf_2_clk_free_tap_44032815``
+c21      2,360.2  1,860.2  group 2              0
+c22      2,380.2  1,060.2  group 2              0
+c23      2,000.2  400.2    measurement buffer   0
+c24      880.2    1,840.2  group 0              109        ``clknet_leaf_6_clk_free_tap_41432789``
+c25      2,080.2  2,100.2  group 3              145        ``clknet_leaf_1_clk_free_tap_43832813``
+c26      1,740.2  260.2    measurement buffer   150        ``clknet_leaf_5_clk_free_tap_34732722``
+c27      880.2    2,140.2  delta                12         ``clknet_leaf_2_clk_free_tap_39432769``
+c28      1,680.2  920.2    group 2              0
+c29      1,700.2  1,480.2  group 2              0
+c30      640.2    1,280.2  register file        14         ``clknet_leaf_1_clk_free_tap_43132806``
+c31      280.2    1,840.2  delta                8          ``clknet_leaf_6_clk_free_tap_40232777``
+c32      2,120.2  1,240.2  group 2              0
+c33      840.2    1,480.2  register file        13         ``clknet_leaf_1_clk_free_tap_37932754``
+c34      540.2    2,020.2  delta                11         ``clknet_leaf_5_clk_free_tap_41132786``
+c35      480.2    380.2    register file        4          ``clknet_leaf_4_clk_free_tap_45032825``
+c36      860.2    680.2    register file        4          ``clknet_leaf_2_clk_free_tap_34932724``
+c37      1,800.2  680.2    measurement buffer   112        ``clknet_leaf_1_clk_free_tap_30532680``
+c38      2,400.2  1,220.2  group 2              0
+c39      1,580.2  1,960.2  group 3              0
+c40      1,760.2  2,260.2  group 3              40         ``clknet_leaf_4_clk_free_tap_40132776``
+c41      1,020.2  2,220.2  delta                6          ``clknet_leaf_3_clk_free_tap_39832773``
+c42      2,140.2  460.2    measurement buffer   0
+c43      440.2    1,100.2  register file        101        ``clknet_leaf_2_clk_free_tap_42132796``
+c44      480.2    800.2    bank capture, 1      18         ``clknet_leaf_0_clk_free_tap_29832673``
+c45      1,100.2  760.2    register file        25         ``clknet_leaf_1_clk_free_tap_36132736``
+c46      460.2    1,600.2  bank capture, 3      20         ``clknet_leaf_0_clk_free_tap_30332678``
+c47      1,820.2  1,840.2  group 3              0
+c48      1,880.2  780.2    bank capture, 4      21         ``clknet_leaf_3_clk_free_tap_30532680``
+c49      1,460.2  1,200.2  group 0              0
+c50      1,500.2  520.2    measurement buffer   0
+c51      1,080.2  280.2    register file        10         ``clknet_leaf_1_clk_free_tap_33432709``
+c52      1,420.2  120.2    feed-through         11         ``clknet_leaf_5_clk_free_tap_34432719``
+c53      820.2    240.2    register file        13         ``clknet_leaf_5_clk_free_tap_45932834``
+c54      1,040.2  1,720.2  group 1              0
+c55      120.2    520.2    none named           101        ``clknet_leaf_4_clk_free_tap_44432819``
+c56      940.2    60.2     raw writer           39         ``clknet_leaf_4_clk_free_tap_31632691``
+c57      1,420.2  1,720.2  group 1              125        ``clknet_leaf_2_clk_free_tap_38732762``
+c58      1,900.2  1,600.2  bank capture, 7      16         ``clknet_leaf_3_clk_free_tap_31032685``
+c59      1,820.2  1,040.2  group 2              0
+c60      60.2     1,840.2  none named           152        ``clknet_leaf_1_clk_free_tap_40232777``
+c61      1,960.2  2,260.2  group 3              40         ``clknet_leaf_1_clk_free_tap_43832813``
+c62      800.2    540.2    register file        6          ``clknet_leaf_3_clk_free_tap_46932844``
+c63      60.2     780.2    bank capture, 1      20         ``clknet_leaf_1_clk_free_tap_29632671``
+c64      1,280.2  2,280.2  group 1              128        ``clknet_leaf_2_clk_free_tap_39932774``
+c65      2,340.2  1,120.2  group 2              0
+c66      2,160.2  500.2    measurement buffer   0
+c67      2,360.2  1,600.2  bank capture, 7      21         ``clknet_leaf_6_clk_free_tap_31232687``
+c68      2,360.2  780.2    bank capture, 4      19         ``clknet_leaf_5_clk_free_tap_30732682``
+c69      1,880.2  1,840.2  group 3              0
+c70      820.2    1,100.2  sequencer            10         ``clknet_leaf_6_clk_free_tap_42932804``
+c71      1,860.2  240.2    measurement buffer   0
+=======  =======  =======  ===================  =========  =======================================
+
+The clusters marked ``spine`` stand down the middle of the spine. A
+cluster beside a coefficient bank stands in the bank's pin channel or
+column gap, beside its capture flops.
+
+9.3 Use in a metal-only change
+------------------------------
+
+A change takes the cells of the cluster nearest the logic it changes, and
+is made in the layers from Metal1 up, with the base layers unchanged.
+
+* A gate input is cut from its tie net and wired to the new signal. Inputs
+  that the change does not use stay on the tie net, and an input that must
+  be high moves to the cluster's ``tiehi`` net, which drives one pin and
+  takes up to seven more.
+* A gate output is wired to its new loads. Unused outputs stay open.
+* A flop is clocked and on a scan chain already. ``D`` is wired as a
+  gate input and ``Q`` takes its new loads beside the chain's next
+  ``SCD``. ``RESET_B`` moves from the ``tiehi`` net to the ``clk``
+  domain's synchronized reset where the register needs one.
+* The changed nets are routed again and the layout is extracted and timed
+  in both modes at both corners, as for a release. A spare flop's leaf
+  may end up to 200 um from its cluster, so the timing of its clock pin
+  must be read from the extracted layout.
+
+The spare instances keep their names through such a change, so the
+sign-off's frozen-netlist check can except them by the pattern
+``spare_*``.
+
+9.4 Scan
+--------
+
+Every spare flop is on a scan chain, as every register of the block is.
+The ECO stage stitches each one, and each new register of release 1.1,
+into the chain of the nearest ``clk`` flop of release 1.0, just ahead of
+it. Chains 0 to 6 grow by 92 flops in all, and the new chain lengths are
+in the ECO stage's ``scan_chains.rpt`` (section 7). In shift a spare flop
+shifts like any other. In the functional mode it loads its ``D``, which
+is tied low.

@@ -405,6 +405,91 @@ because the buses have no other layer there. TopMetal2 is kept for the chip.
 Static IR drop must stay within 3% on each rail, and currents within the
 technology's DC electromigration limits.
 
+4.4 Spare cells
+---------------
+
+Release 1.1 adds clusters of spare cells to the routed layout of release
+1.0, so that a later change can be made in the metal layers alone.
+``flow/spares.tcl`` creates them inside the ECO stage, after the fill cells
+are removed and before the detailed placement with every existing cell
+locked, so no existing cell moves. Every spare instance and every new net
+is named ``spare_*`` (``spare_c07_nand2_1``, ``spare_c07_lo_1``), which
+the sign-off's frozen-netlist check can name by pattern.
+
+Every logic cell must lie within 300 um of a cluster centre. The distance
+is Manhattan, between cell centres, along one of the two L-shaped routes
+that runs north or south across no macro, because no signal layer crosses
+an SRAM in that direction. A cell and its spare are then at most 300 um
+apart, so a change with a wire into and out of the spare stays under
+600 um, short of the 700 um at which section 3.5 needs a repeater. The
+spares must number at least 940, about 1% of the 93,808 cells that
+synthesis gives for release 1.0.
+
+Clusters are placed in three steps. The first seven go to the median of
+the named cells (mostly registers) of each group, the register port, the
+register file and the sequencer. Then one goes every 292 um down the
+middle of the spine, where none of those is within 150 um. Last, while any
+logic lies farther than 260 um from every cluster, one goes beside the
+farthest of it, at the place that brings the most cells within 260 um, and
+a cluster of this step that no cell needs is taken out again. A centre
+must lie out of every fence and 15 um clear of each macro, in a 60 um
+window at most 70% full. The channel rows are allowed, because an unused
+spare blocks no routing layer above Metal1. The 40 um between the planned
+260 um and the rule's 300 um covers the 20 um bins of the plan and the
+spread of a cluster's cells round its centre.
+
+Each cluster holds the cells below. Every gate input and the flop's ``D``
+are tied low, and ``RESET_B`` high, each tie cell driving at most eight
+pins, the Liberty fanout limit. The gate outputs are left open, and the
+flop's output feeds the next flop of its scan chain.
+
+=====================  ========  =======================================
+Cell                   Count     Inputs
+=====================  ========  =======================================
+``sg13g2_inv_1``       2         tied low
+``sg13g2_nand2_1``     2         tied low
+``sg13g2_nor2_1``      2         tied low
+``sg13g2_and2_1``      1         tied low
+``sg13g2_or2_1``       1         tied low
+``sg13g2_mux2_1``      1         tied low
+``sg13g2_sdfrbpq_1``   0 or 1    ``CLK`` on a free ``clk`` leaf net, scan
+``sg13g2_tielo``       3         drives the low inputs
+``sg13g2_tiehi``       1         drives ``RESET_B``
+Total                  13 or 14
+=====================  ========  =======================================
+
+The spare flop is ``sg13g2_sdfrbpq_1``, the scan flop of nearly every
+register in the block, so that a change that needs a register gets the
+same timing and footprint as the registers round it, and every register
+stays a scan flop.
+Its ``CLK`` joins the nearest leaf net of the ``clk`` tree
+(``clknet_leaf_*_clk_free_tap_*``) that reaches the port through no clock
+gate and has fewer than eight sinks, so the flop is clocked before any
+change. The gates, the tie cells and their nets are ``dont_touch``, and
+the flops are left free, because a ``dont_touch`` register stops the
+tree builder. A cluster whose nearest free leaf lies more than 200 um
+away gets no flop, because such a stub broke the clock slew limit (158 ps
+for 150 ps at 287 um, run R14). The ECO stage stitches each spare flop
+into the scan chain of the nearest ``clk`` flop (section 9).
+
+The figures below were measured on release 1.1's layout (run R14) by
+``make spare-reach`` (``scripts/spare_reach.py``), which fails on a cell
+beyond 300 um or on fewer than 940 spares.
+
+======================================  ==============================================
+Item                                    Value
+======================================  ==============================================
+Logic cells, routed                     111,218
+Clusters                                71 (7 at units, 7 on the spine, 57 for reach)
+Spare cells                             950, 49 of them flops
+Worst distance                          272.1 um (``u_feedthrough.ft_stage2_data[45]``)
+Mean distance                           138.4 um
+Spare cell area                         10,424 um2 (0.17% of the core)
+Existing cells moved                    0
+Free ``clk`` leaf nets taken            47, for 49 flops
+Farthest leaf pin from a centre         167 um
+======================================  ==============================================
+
 5. Timing budgets
 =================
 
@@ -534,3 +619,60 @@ ECO (section 9), not by a new layout from the RTL.
 The block is one flat level, so timing across a hierarchy of hardened
 partitions does not apply. Its timing is judged flat by the sign-off
 command, with the SRAMs by their Liberty views.
+
+9. Functional ECO
+=================
+
+9.1 Method
+----------
+
+Release 1.1 is made from release 1.0's routed layout, which one command
+rebuilds from ``release/1.0/rtl`` by the flow of sections 3 and 4. The
+changed RTL is synthesized by the same script, and ``flow/eco_patch.py``
+compares the two syntheses register by register. An input of a register,
+a macro or an output port has changed when its logic gives other values
+over 16,384 random patterns driven from the registers, ports and macro
+outputs, or when a new register reaches it. The values of random patterns
+can miss a change that shows only under a rare condition, such as one
+register address, so the reach of the new registers is taken as well, and
+the final netlist is proved equal to the RTL.
+
+For each changed input the cone of the new synthesis is copied into
+release 1.0's final netlist, down to registers, macros and ports, and
+down to any net of the routed design that carries the same values. Of
+several such nets the branch that the input's old logic read is taken, so
+that new gates sit where the old ones did. Gates that drive nothing
+afterwards are removed. New registers take the scan twin of their
+synthesized flop.
+
+``flow/eco_function.tcl`` applies the patch to release 1.0's final
+database in a flow variant of its own, in the order below. Every start
+cell stays locked throughout, because the legalizer and the router
+otherwise shift a few of them by a site.
+
+==========================  ==================================================================
+Step                        Action
+==========================  ==================================================================
+Netlist                     new nets and cells, rewired pins, dead gates removed
+Placement                   each new cell at the mean of the cells that it meets, then legalized
+Clock                       each new register on the nearest leaf of its clock under fanout 8
+Spares                      the clusters of section 4.4
+Scan                        new and spare flops stitched ahead of the nearest ``clk`` flop
+Route                       incremental global route and detailed route of the changed nets
+Repair                      sizing and buffering, start cells and start-only nets untouched
+==========================  ==================================================================
+
+The repair aims 0.1 ns above zero and, where the extracted layout still
+misses, 0.2 ns more in a further round, because the repair times changed
+nets by their global route. It may size the ECO's own cells and buffer
+any net that reaches them, so that paths of release 1.0 stay as they were.
+
+9.2 Frozen layout
+-----------------
+
+The sign-off command holds release 1.1 to release 1.0's pins, outline,
+placement and clock tree. The changes that the function needs are named
+in a generated file (``signoff/snipefly_eco.toml``, written by
+``flow/eco_frozen.py`` from the patch report): the gates that the patch
+removes, the 43 new registers that join the clock tree, and the spare
+flops. Fill cells are not compared.
