@@ -74,7 +74,9 @@ hold uncertainty, so a model that passes costs the chip at most a fifth of
 its hold margin. A model written with a driver on the clock port counts
 that driver into every arc (about 25 ps) and fails.
 
-The worst differences (model minus flat) in run R11 are listed below.
+The worst differences (model minus flat) in run R11, on release 1.0's
+views, are listed below. Release 1.1's views passed the same check within
+10 ps in run R14.
 
 ========================  ========  =========  =========
 Class                     Clock     Slow (ps)  Fast (ps)
@@ -138,8 +140,8 @@ beside a wide strap for more than 50 um keep 5 um from it.
 
 The chip feeds the block's TopMetal1 straps from its own TopMetal2 grid,
 through TopVia2 arrays where its straps cross them. The block draws
-81.9 mW on the sustained workload at the typical corner
-(typ_1p20V_25C, run R11), which is 68.3 mA on each rail.
+82.6 mW on the sustained workload at the typical corner
+(typ_1p20V_25C, run R14), which is 68.8 mA on each rail.
 
 3.1 Chip straps
 ---------------
@@ -180,13 +182,13 @@ these points alone. The drop of each rail is listed below.
 =====================  ================  ================  ================  ================
 Figure                 VDD, all pins     VDD, feed points  VSS, all pins     VSS, feed points
 =====================  ================  ================  ================  ================
-Worst drop             1.93 mV           1.95 mV           1.98 mV           2.00 mV
-Worst drop, share      0.161%            0.162%            0.165%            0.167%
+Worst drop             1.93 mV           1.94 mV           1.98 mV           2.00 mV
+Worst drop, share      0.161%            0.161%            0.165%            0.167%
 =====================  ================  ================  ================  ================
 
-The "all pins" columns are those of the sign-off run (R11), which holds the
-supplies on every TopMetal1 pin shape. The "feed points" columns are the
-feed run of the same layout (``make ir-feed``, R11).
+The "all pins" columns are those of the sign-off run of release 1.1 (R14),
+which holds the supplies on every TopMetal1 pin shape. The "feed points"
+columns are the feed run of the same layout (``make ir-feed``, R14).
 
 3.3 Budget and chip grid
 ------------------------
@@ -196,15 +198,15 @@ own drop is the share given above, so the chip's grid has the rest of the
 3% on each rail, from its supply pads to every feed point, TopVia2
 included. The block takes at most 0.167%, about 6% of the budget, so the
 chip has 2.83% (34 mV) on each rail. Its grid must carry the block's
-currents below (``make feed-currents``, R11).
+currents below (``make feed-currents``, R14).
 
 =========================  ===============================  ===============================
 Current                    VDD                              VSS
 =========================  ===============================  ===============================
-Whole rail                 68.3 mA                          68.3 mA
-Strap, mean                2.85 mA over 24 straps           2.97 mA over 23 straps
-Strap, largest             4.82 mA (y = 250 um)             4.99 mA (y = 300 um)
-Feed point, mean           0.084 mA                         0.087 mA
+Whole rail                 68.8 mA                          68.8 mA
+Strap, mean                2.87 mA over 24 straps           2.99 mA over 23 straps
+Strap, largest             4.84 mA (y = 250 um)             5.00 mA (y = 300 um)
+Feed point, mean           0.084 mA                         0.088 mA
 Feed point, largest        0.30 mA at (837.64, 250) um      0.34 mA at (875.44, 200) um
 =========================  ===============================  ===============================
 
@@ -213,7 +215,7 @@ LEF), so the block takes at most 2% of a strap's limit.
 
 The project's DC electromigration check on the currents of the feed run
 found the worst segment at 47.2% of its limit, a 0.16 um Metal1 cell pin
-of ``VSS``, and 18.1% on the supply wires themselves. TopVia2 and TopMetal2 were
+of ``VSS``, and 18.1% on the supply wires themselves (R14). TopVia2 and TopMetal2 were
 not modelled, and only static drop at the typical corner was analysed.
 
 4. Clocks
@@ -222,20 +224,22 @@ not modelled, and only static drop at the typical corner was analysed.
 ``clk`` runs at 130 MHz and ``reg_clk`` at 50 MHz, asynchronous to each
 other. Both run at 25 MHz in scan shift. The insertion delay from each
 clock port to the registers, for the chip's clock balancing, is listed
-below for run R11 on the extracted parasitics.
+below for release 1.1 (run R14) on the extracted parasitics. The ECO's
+registers and spare flops left every figure as it was in release 1.0
+(R11) but the slow minimum, 1 ps later.
 
 ===========  ======  =======================  =========  ========
 Clock        Corner  Min / mean / max (ns)    Skew (ns)  Levels
 ===========  ======  =======================  =========  ========
-``clk``      slow    1.763 / 1.867 / 1.969    0.206      12
+``clk``      slow    1.764 / 1.867 / 1.969    0.206      12
 ``clk``      fast    0.747 / 0.805 / 0.865    0.118      12
 ``reg_clk``  slow    0.705 / 0.712 / 0.720    0.015      7
 ``reg_clk``  fast    0.310 / 0.315 / 0.319    0.009      7
 ===========  ======  =======================  =========  ========
 
-Each SRAM clock pin is clocked ahead of its capture flops, 0.394 to
+Each SRAM clock pin is clocked ahead of its capture flops, 0.395 to
 0.540 ns at the slow corner and 0.170 to 0.239 ns at the fast corner
-(R11), so that the read has that much more time and the SRAM inputs keep
+(R14), so that the read has that much more time and the SRAM inputs keep
 their hold. This advance is inside the block. The chip balances only
 against the register insertion above.
 
