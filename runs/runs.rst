@@ -29,6 +29,10 @@ R09    r09_outline_congestion.rst       global rt.  +0.488 gr  n/a       +0.102 
 R10    r10_clock_tree.rst               routed      +0.171 e   0         +0.076 e   8         0       n/a
 R11    r11_closure.rst                  sign-off    +0.139     0         +0.062     0 / 0     0       1,709,078
 R12    r12_release.rst                  release     +0.139     0         +0.062     0 / 0     0       1,709,078
+R13    r13_full_drc.rst                 extra DRC   n/a        n/a       n/a        n/a       0 7/9   n/a
+R14    r14_eco.rst                      ECO         +0.139     0         +0.062     52 / 3    0       1,727,185
+R15    r15_release.rst                  release     +0.139     0         +0.062     52 / 3    0       1,727,185
+R16    r16_full_drc.rst                 extra DRC   n/a        n/a       n/a        n/a       0 8/9   n/a
 =====  ===============================  ==========  =========  ========  =========  ========  ======  ===============
 
 Routed figures are those of the sign-off command's timing and layout
@@ -37,7 +41,11 @@ the first and the last global route of the stage where both were read. R09
 gives its last trial at global route (gr), with the estimates of that
 stage, and R10 its last trial after the ECO stage (e). Hold at placement is read with ideal clocks, so the SRAM inputs show the
 hold that the clock tree and its repair then fix. The overflow of R02 is
-that of a trial global route of the placed design.
+that of a trial global route of the placed design. R13 runs the kit's
+extra DRC rules on release 1.0, and R14 to R16 are of release 1.1, the
+functional ECO on release 1.0's layout. R14's overflow is that of the
+ECO's incremental global routes, and the DRC column of R13 and R16 gives
+the extra rules' markers and the parts that finished of nine.
 
 The testbench, coverage and mutant runs are recorded apart, in
 ``v01_bench_and_mutants.rst``. The sign-off command writes its recorded
