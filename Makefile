@@ -100,23 +100,40 @@ GATE_RUN      = GATE_LEFS="$(GATE_LEFS)" GATE_DEF=$(RELEASE_DIR)/snipefly.def \
 flow-gate: $(RELEASE_DIR)/snipefly.gds
 	mkdir -p $(GATE_DIR)
 	$(GATE_RUN) > $(GATE_DIR)/gate.log 2>&1 || { tail -20 $(GATE_DIR)/gate.log; exit 1; }
+	$(ROUTE_OVERFLOW) $(ECO_LOGS)/6_0_eco_function.log --out $(GATE_DIR)/overflow.txt
 	python3 scripts/flow_gate.py --gate-log $(GATE_DIR)/gate.log \
 	    --metrics $(ECO_LOGS)/6_report.json \
 	    --drc $(GATE_REPORTS)/eco_function_drc.rpt \
-	    --grt-log $(ECO_LOGS)/6_0_eco_function.log
+	    --overflow $(GATE_DIR)/overflow.txt
 
-# Each deliberate fault must fail the gate
+# Each deliberate fault must fail the gate: an unrouted net, a supply pin
+# left open, a macro off its place, overflow ahead of the detailed routes,
+# and a log whose detailed routes can't be found
 flow-gate-negative: $(RELEASE_DIR)/snipefly.gds
 	mkdir -p $(GATE_DIR)
+	$(ROUTE_OVERFLOW) $(ECO_LOGS)/6_0_eco_function.log --out $(GATE_DIR)/overflow.txt
 	for fault in unrouted supply macro; do \
 	    GATE_BREAK=$$fault $(GATE_RUN) > $(GATE_DIR)/bad_$$fault.log 2>&1 || exit 1; \
 	    if python3 scripts/flow_gate.py --gate-log $(GATE_DIR)/bad_$$fault.log \
 	        --metrics $(ECO_LOGS)/6_report.json \
 	        --drc $(GATE_REPORTS)/eco_function_drc.rpt \
-	        --grt-log $(ECO_LOGS)/6_0_eco_function.log \
+	        --overflow $(GATE_DIR)/overflow.txt \
 	        > $(GATE_DIR)/bad_$$fault.txt; then \
 	        echo "FLOW GATE NEGATIVE FAIL: $$fault was not caught"; exit 1; \
 	    fi; \
 	    grep FAIL $(GATE_DIR)/bad_$$fault.txt; \
 	done
+	$(call route_log_overflowed,$(ECO_LOGS)/6_0_eco_function.log,$(GATE_DIR)/bad_overflow.log)
+	$(ROUTE_OVERFLOW) $(GATE_DIR)/bad_overflow.log --out $(GATE_DIR)/bad_overflow.txt
+	if python3 scripts/flow_gate.py --gate-log $(GATE_DIR)/gate.log \
+	    --metrics $(ECO_LOGS)/6_report.json \
+	    --drc $(GATE_REPORTS)/eco_function_drc.rpt \
+	    --overflow $(GATE_DIR)/bad_overflow.txt > $(GATE_DIR)/bad_overflow_gate.txt; then \
+	    echo "FLOW GATE NEGATIVE FAIL: overflow was not caught"; exit 1; \
+	fi
+	grep -E '^FAIL +first global-route overflow +2$$' $(GATE_DIR)/bad_overflow_gate.txt
+	$(call route_log_cut,$(ECO_LOGS)/6_0_eco_function.log,$(GATE_DIR)/bad_cut.log)
+	if $(ROUTE_OVERFLOW) $(GATE_DIR)/bad_cut.log --out $(GATE_DIR)/bad_cut.txt; then \
+	    echo "FLOW GATE NEGATIVE FAIL: a log without detailed routes was read"; exit 1; \
+	fi
 	echo "FLOW GATE NEGATIVE PASS: every deliberate fault was caught"

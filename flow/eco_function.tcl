@@ -187,21 +187,63 @@ proc neighbours {inst} {
     return $found
 }
 
+# A mean that falls on a macro is moved off it, to the side whose point
+# lies nearest to the cells that it meets, by their summed distance, and
+# 15 um (four rows) clear of the macro's edge. Left on the macro, the
+# legalizer takes each cell to the nearest edge, so that a chain of new
+# cells zigzags across an SRAM, every link routed round its corner; and
+# cells packed into the row along an SRAM's edge crowd the wires that turn
+# round it there.
+set macro_boxes {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        lappend macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+}
+set macro_clearance [expr {15 * [$block getDefUnits]}]
+
+proc off_macros {x y points} {
+    global macro_boxes macro_clearance
+    foreach box $macro_boxes {
+        lassign $box x_low y_low x_high y_high
+        if {$x <= $x_low || $x >= $x_high || $y <= $y_low || $y >= $y_high} continue
+        set best ""
+        foreach side [list [list $x [expr {$y_low - $macro_clearance}]] \
+                          [list $x [expr {$y_high + $macro_clearance}]] \
+                          [list [expr {$x_low - $macro_clearance}] $y] \
+                          [list [expr {$x_high + $macro_clearance}] $y]] {
+            lassign $side side_x side_y
+            set cost 0
+            foreach point $points {
+                lassign $point point_x point_y
+                incr cost [expr {abs($point_x - $side_x) + abs($point_y - $side_y)}]
+            }
+            if {$best eq "" || $cost < [lindex $best 0]} {
+                set best [list $cost $side_x $side_y]
+            }
+        }
+        return [lrange $best 1 2]
+    }
+    return [list $x $y]
+}
+
 proc place_at_mean {inst placed} {
     set sum_x 0
     set sum_y 0
-    set count 0
+    set points {}
     foreach neighbour [neighbours $inst] {
         if {![dict exists $placed $neighbour]} continue
         lassign [$neighbour getLocation] x y
         incr sum_x $x
         incr sum_y $y
-        incr count
+        lappend points [list $x $y]
     }
+    set count [llength $points]
     if {$count == 0} {
         return 0
     }
-    $inst setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+    $inst setLocation {*}[off_macros [expr {$sum_x / $count}] [expr {$sum_y / $count}] $points]
     $inst setPlacementStatus PLACED
     return 1
 }
@@ -424,25 +466,107 @@ puts $output "scan   $stitched flops stitched into chains 0 to 6"
 #  Routing of the changed nets
 # --------------------------------------------------------------------------
 
+# The congestion markers of the last global route that found overflow stay
+# in the database, and a later route without overflow writes them into its
+# report again. They are therefore dropped ahead of each route, and a
+# report then holds only the edges of its own route.
+proc clock_net {net} {
+    if {[string match clknet_* [$net getName]]} {
+        return 1
+    }
+    foreach iterm [$net getITerms] {
+        if {[[$iterm getMTerm] getSigType] eq "CLOCK"} {
+            return 1
+        }
+    }
+    return 0
+}
+
+proc end_route {block report} {
+    set category [$block findMarkerCategory "Global route"]
+    if {$category ne "NULL"} {
+        odb::dbMarkerCategory_destroy $category
+    }
+    file delete -force $report
+    global_route -end_incremental -allow_congestion -congestion_report_file $report
+
+    set edges 0
+    set crowded {}
+    if {[$block findMarkerCategory "Global route"] ne "NULL" && [file exists $report]} {
+        set handle [open $report]
+        set text [read $handle]
+        close $handle
+        set edges [regexp -all -line {^violation type} $text]
+        foreach {- names} [regexp -all -inline -line {^\s*srcs:(.*)$} $text] {
+            foreach word $names {
+                if {![regexp {^net:(.+)$} $word -> name]} continue
+                set net [$block findNet [string map {\\ ""} $name]]
+                if {$net eq "NULL"} {
+                    set net [$block findNet $name]
+                }
+                if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && ![clock_net $net]} {
+                    dict set crowded [$net getName] $net
+                }
+            }
+        }
+    }
+    return [list $edges $crowded]
+}
+
+# The incremental route moves only the nets whose pins changed, and ends
+# with whatever overflow its few passes leave. Where edges stay over
+# capacity, the signal nets that cross them, old ones too, are routed
+# again together, so that the old ones can give way; a net is routed again
+# only when its pins change, so one load of each is taken off in one
+# session and given back in the next. Clock nets keep their routes.
 set ::eco_routes 0
-proc reroute_changed {block before} {
+proc reroute_changed {block before output} {
     set after [net_shapes $block]
-    set touched 0
+    set touched {}
     dict for {name pins} $after {
         if {[dict exists $before $name] && [dict get $before $name] eq $pins} continue
         set wire [[$block findNet $name] getWire]
         if {$wire ne "NULL"} {
             odb::dbWire_destroy $wire
         }
-        incr touched
+        dict set touched $name 1
     }
-    global_route -end_incremental -allow_congestion \
-        -congestion_report_file $::env(REPORTS_DIR)/eco_congestion_[incr ::eco_routes].rpt
+    set report $::env(REPORTS_DIR)/eco_congestion_[incr ::eco_routes].rpt
+    lassign [end_route $block $report] edges crowded
+    puts $output [format "route %d  changed nets %d  edges over capacity %d" $::eco_routes [dict size $touched] $edges]
+    for {set pass 1} {$edges > 0 && $pass <= 4} {incr pass} {
+        file rename -force $report $report.$pass
+        global_route -start_incremental -allow_congestion
+        set parked {}
+        dict for {name net} $crowded {
+            set wire [$net getWire]
+            if {$wire ne "NULL"} {
+                odb::dbWire_destroy $wire
+            }
+            foreach iterm [$net getITerms] {
+                if {[$iterm isInputSignal]} {
+                    $iterm disconnect
+                    lappend parked [list $iterm $net]
+                    break
+                }
+            }
+            dict set touched $name 1
+        }
+        global_route -end_incremental -allow_congestion
+        global_route -start_incremental -allow_congestion
+        foreach item $parked {
+            lassign $item iterm net
+            $iterm connect $net
+        }
+        lassign [end_route $block $report] edges crowded
+        puts $output [format "route %d  pass %d  nets routed again %d  edges over capacity %d" \
+            $::eco_routes $pass [llength $parked] $edges]
+    }
     detailed_route -output_drc $::env(REPORTS_DIR)/eco_function_drc.rpt -verbose 1
-    return $touched
+    return [dict size $touched]
 }
 
-set touched [reroute_changed $block $before]
+set touched [reroute_changed $block $before $output]
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
@@ -509,7 +633,7 @@ for {set round 1} {$round <= 3} {incr round} {
 
     detailed_placement
 
-    set touched [reroute_changed $block $before]
+    set touched [reroute_changed $block $before $output]
     incr total_touched $touched
     filler_placement $::env(FILL_CELLS)
     global_connect

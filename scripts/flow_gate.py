@@ -42,30 +42,18 @@ def router_violations(paths):
     return count
 
 
-def global_route_overflow(path):
-    """Overflow of the first global route and of the last one in the stage.
-
-    The first route prints its congestion table, and every later
-    incremental route its own total, so the last total in the log is what
-    detailed routing starts from.
-    """
-    first = None
-    last = None
+def route_overflow(path):
+    """First and final overflow, as tools/route_overflow.py writes them."""
+    figures = {}
     with open(path) as handle:
         for line in handle:
-            if re.match(r"^global_route\b", line):
-                last = 0
-                continue
-            match = re.match(r"^Total\s+\d+\s+\d+\s+[\d.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)", line)
+            match = re.match(r"^(first_overflow|final_overflow) (\d+)$", line.strip())
             if match is None:
-                match = re.search(r"GRT-9010\].* by (\d+) tracks", line)
-            if match:
-                last = int(match.group(1))
-                if first is None:
-                    first = last
-    if first is None or last is None:
-        raise RuntimeError(f"{path}: no overflow total")
-    return first, last
+                raise RuntimeError(f"{path}: unread line {line.strip()!r}")
+            figures[match.group(1)] = int(match.group(2))
+    if set(figures) != {"first_overflow", "final_overflow"}:
+        raise RuntimeError(f"{path}: no overflow figures")
+    return figures["first_overflow"], figures["final_overflow"]
 
 
 def main():
@@ -73,7 +61,7 @@ def main():
     parser.add_argument("--gate-log", required=True)
     parser.add_argument("--metrics", required=True)
     parser.add_argument("--drc", nargs="+", required=True)
-    parser.add_argument("--grt-log", required=True)
+    parser.add_argument("--overflow", required=True)
     parser.add_argument("--pending", default="signoff/pending")
     args = parser.parse_args()
 
@@ -84,7 +72,7 @@ def main():
         setup = float(metrics["finish__timing__setup__ws"])
         hold = float(metrics["finish__timing__hold__ws"])
         figures["router_violations"] = router_violations(args.drc)
-        figures["first_overflow"], figures["overflow"] = global_route_overflow(args.grt_log)
+        figures["first_overflow"], figures["overflow"] = route_overflow(args.overflow)
         allowed = pending_keys(args.pending)
     except (OSError, KeyError, ValueError, RuntimeError) as error:
         print(f"FLOW GATE FAIL: {error}")
