@@ -654,13 +654,28 @@ otherwise shift a few of them by a site.
 Step                        Action
 ==========================  ==================================================================
 Netlist                     new nets and cells, rewired pins, dead gates removed
-Placement                   each new cell at the mean of the cells that it meets, then legalized
+Placement                   each new cell at the mean of the cells that it meets, moved off any
+                            macro that the mean falls on, then legalized
 Clock                       each new register on the nearest leaf of its clock under fanout 8
 Spares                      the clusters of section 4.4
 Scan                        new and spare flops stitched ahead of the nearest ``clk`` flop
-Route                       incremental global route and detailed route of the changed nets
+Route                       incremental global route of the changed nets, the nets over any
+                            crowded edge routed again, then detailed route
 Repair                      sizing and buffering, start cells and start-only nets untouched
 ==========================  ==================================================================
+
+A mean that falls on an SRAM goes to the side of the SRAM whose point
+lies nearest to the cells that the new cell meets, by summed distance,
+15 um clear of its edge. Left on the SRAM, the legalizer took each cell
+to the nearest edge, so that chains of new cells crossed the SRAM and
+their wires ran round its corner, and the cells packed into the row along
+its edge, where the SRAM's pins and the wires that turn round it already
+crowd the tracks. The incremental global route moves only the nets whose
+pins changed; where it leaves gcell edges over capacity, the signal nets
+that cross them, release 1.0's own included, are routed again together,
+up to four times, so that the old ones can give way. Clock nets keep their
+routes. Each detailed route thus starts from a global route without
+overflow, as the flow's does.
 
 The repair aims 0.1 ns above zero and, where the extracted layout still
 misses, 0.2 ns more in a further round, because the repair times changed

@@ -466,10 +466,7 @@ puts $output "scan   $stitched flops stitched into chains 0 to 6"
 #  Routing of the changed nets
 # --------------------------------------------------------------------------
 
-# The congestion markers of the last global route that found overflow stay
-# in the database, and a later route without overflow writes them into its
-# report again. They are therefore dropped ahead of each route, and a
-# report then holds only the edges of its own route.
+# Nets of the clock trees keep their routes.
 proc clock_net {net} {
     if {[string match clknet_* [$net getName]]} {
         return 1
@@ -482,6 +479,10 @@ proc clock_net {net} {
     return 0
 }
 
+# The congestion markers of the last global route that found overflow stay
+# in the database, and a later route without overflow writes them into its
+# report again. They are therefore dropped ahead of each route, and a
+# report then holds only the congestion of its own route.
 proc end_route {block report} {
     set category [$block findMarkerCategory "Global route"]
     if {$category ne "NULL"} {
@@ -490,13 +491,13 @@ proc end_route {block report} {
     file delete -force $report
     global_route -end_incremental -allow_congestion -congestion_report_file $report
 
-    set edges 0
+    set gcells 0
     set crowded {}
     if {[$block findMarkerCategory "Global route"] ne "NULL" && [file exists $report]} {
         set handle [open $report]
         set text [read $handle]
         close $handle
-        set edges [regexp -all -line {^violation type} $text]
+        set gcells [regexp -all -line {^violation type} $text]
         foreach {- names} [regexp -all -inline -line {^\s*srcs:(.*)$} $text] {
             foreach word $names {
                 if {![regexp {^net:(.+)$} $word -> name]} continue
@@ -510,7 +511,7 @@ proc end_route {block report} {
             }
         }
     }
-    return [list $edges $crowded]
+    return [list $gcells $crowded]
 }
 
 # The incremental route moves only the nets whose pins changed, and ends
@@ -532,9 +533,9 @@ proc reroute_changed {block before output} {
         dict set touched $name 1
     }
     set report $::env(REPORTS_DIR)/eco_congestion_[incr ::eco_routes].rpt
-    lassign [end_route $block $report] edges crowded
-    puts $output [format "route %d  changed nets %d  edges over capacity %d" $::eco_routes [dict size $touched] $edges]
-    for {set pass 1} {$edges > 0 && $pass <= 4} {incr pass} {
+    lassign [end_route $block $report] gcells crowded
+    puts $output [format "route %d  changed nets %d  congested gcells %d" $::eco_routes [dict size $touched] $gcells]
+    for {set pass 1} {$gcells > 0 && $pass <= 4} {incr pass} {
         file rename -force $report $report.$pass
         global_route -start_incremental -allow_congestion
         set parked {}
@@ -558,9 +559,9 @@ proc reroute_changed {block before output} {
             lassign $item iterm net
             $iterm connect $net
         }
-        lassign [end_route $block $report] edges crowded
-        puts $output [format "route %d  pass %d  nets routed again %d  edges over capacity %d" \
-            $::eco_routes $pass [llength $parked] $edges]
+        lassign [end_route $block $report] gcells crowded
+        puts $output [format "route %d  pass %d  nets routed again %d  congested gcells %d" \
+            $::eco_routes $pass [llength $parked] $gcells]
     }
     detailed_route -output_drc $::env(REPORTS_DIR)/eco_function_drc.rpt -verbose 1
     return [dict size $touched]
