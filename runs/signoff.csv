@@ -5,7 +5,7 @@ snipefly,bench_groups,4
 snipefly,bench_panel_err_lsb,0
 snipefly,bench_workload_from_ns,325953
 snipefly,bench_workload_to_ns,437457
-snipefly,cell_area_um2,1.72719e+06
+snipefly,cell_area_um2,1.72567e+06
 snipefly,core_area_um2,6.0154e+06
 snipefly,die_area_um2,6.31605e+06
 snipefly,drain_over_decode_cycles,75
@@ -14,8 +14,8 @@ snipefly,exceptions,15
 snipefly,hold_slack_ns,0.062205
 snipefly,max_delays_ns,7.692
 snipefly,period_ns,7.692
-snipefly,power_mw,82.5909
+snipefly,power_mw,82.5768
 snipefly,setup_slack_ns,0.138829
 snipefly,synth_cells,93985
 snipefly,timed_endpoints,52704
-snipefly,wire_length_um,7.70509e+06
+snipefly,wire_length_um,7.67706e+06
