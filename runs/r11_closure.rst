@@ -87,7 +87,7 @@ passed, with the lines below.
    PASS scan_enable (fast): setup clk 18.238 ns, setup reg_clk 20.249 ns, hold clk 0.452 ns, hold reg_clk 1.348 ns
    PASS no_topmetal2: 0 TopMetal2 shapes, TopMetal1 68 lines, 0 wide, 0 spacing faults
    FLOW GATE PASS (overflow 0 / 0, router violations 0, setup 0.583 ns, hold 0.080 ns)
-   Verdict: EQUIVALENT (exit 0) ... assuming inputs held at constants: scan_en=0
+   equiv-final: final netlist proved equal to the RTL (exit 0), scan_en held at 0
    PASS check_lef: the abstract matches the final layout
    PASS timing slow: every port within 10 ps and its table's interpolation bound
    PASS timing fast: every port within 10 ps and its table's interpolation bound

@@ -71,7 +71,7 @@ Every own check passed on the release layout.
    PASS no_topmetal2: 0 TopMetal2 shapes, TopMetal1 68 lines, 0 wide, 0 spacing faults
    FLOW GATE PASS
    pass   utilization   55.86% of the core (cells 1709078 um2, macros 1651126 um2) routed, target 56% +- 1
-   Verdict: EQUIVALENT (exit 0) ... assuming inputs held at constants: scan_en=0
+   equiv-final: final netlist proved equal to the RTL (exit 0), scan_en held at 0
    PASS feed_points: signoff/snipefly_feed.toml matches build/flow/final/snipefly.def (VDD 816 points, VSS 782 points)
    PASS  ir           2 of 2 items passed, 706 s   (feed points)
 

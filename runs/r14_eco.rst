@@ -136,7 +136,7 @@ eight chains of the ECO'd netlist (11,741 flops, 1,948 shift cycles), EM
 at 47.2% of the limit, the scan-enable timing, the TopMetal layers, the
 spare cells' reach (950 spares, worst 272.1 um), the frozen-layout
 settings against the patch, the equivalence of the ECO'd netlist to the
-changed RTL (EQUIVALENT) and of release 1.0's to its own, and the IR run
+changed RTL (proved equal) and of release 1.0's to its own, and the IR run
 at the chip's feed points (0.161% on VDD, 0.167% on VSS). The layout gate
 passes with its two overflow items pending (section 7). The clock report
 failed at first, because the spare gates' open outputs stopped its

@@ -68,8 +68,8 @@ was refused.
    pending  final global-route overflow 3
    FLOW GATE PASS
    pass   utilization                  56.16% of the core (cells 1727185 um2, macros 1651126 um2) routed, target 56% +- 1
-   Verdict: EQUIVALENT (exit 0)    (release 1.0's final netlist against release/1.0/rtl)
-   Verdict: EQUIVALENT (exit 0)    (release 1.1's final netlist against rtl)
+   equiv-final: release 1.0's final netlist proved equal to release/1.0/rtl (exit 0)
+   equiv-eco: release 1.1's final netlist proved equal to rtl (exit 0)
    PASS spare_reach: every logic cell within 300 um of a cluster, 950 spare cells
    PASS  ir           2 of 2 items passed    (fed at the chip's straps)
 
