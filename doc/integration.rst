@@ -14,7 +14,7 @@ The block is a flat IHP SG13G2 hard macro of 2,631.36 x 2,400.3 um. It is
 handed over as the views below, all built by ``make views`` from a clean
 checkout into ``build/flow/views/``. Every figure in these notes names the
 run that gave it. Release 1.1 is release 1.0's layout (runs R11 and R12)
-after the functional ECO of run R14, and the views are those of release
+after the functional ECO of run R17, and the views are those of release
 1.1.
 
 ==================  ===============================  ===========================================
@@ -76,7 +76,7 @@ that driver into every arc (about 25 ps) and fails.
 
 The worst differences (model minus flat) in run R11, on release 1.0's
 views, are listed below. Release 1.1's views passed the same check within
-10 ps in run R14.
+10 ps in runs R17 and R18.
 
 ========================  ========  =========  =========
 Class                     Clock     Slow (ps)  Fast (ps)
@@ -141,7 +141,7 @@ beside a wide strap for more than 50 um keep 5 um from it.
 The chip feeds the block's TopMetal1 straps from its own TopMetal2 grid,
 through TopVia2 arrays where its straps cross them. The block draws
 82.6 mW on the sustained workload at the typical corner
-(typ_1p20V_25C, run R14), which is 68.8 mA on each rail.
+(typ_1p20V_25C, run R17), which is 68.8 mA on each rail.
 
 3.1 Chip straps
 ---------------
@@ -186,9 +186,9 @@ Worst drop             1.93 mV           1.94 mV           1.98 mV           2.0
 Worst drop, share      0.161%            0.161%            0.165%            0.167%
 =====================  ================  ================  ================  ================
 
-The "all pins" columns are those of the sign-off run of release 1.1 (R14),
+The "all pins" columns are those of the sign-off run of release 1.1 (R17),
 which holds the supplies on every TopMetal1 pin shape. The "feed points"
-columns are the feed run of the same layout (``make ir-feed``, R14).
+columns are the feed run of the same layout (``make ir-feed``, R18).
 
 3.3 Budget and chip grid
 ------------------------
@@ -198,7 +198,7 @@ own drop is the share given above, so the chip's grid has the rest of the
 3% on each rail, from its supply pads to every feed point, TopVia2
 included. The block takes at most 0.167%, about 6% of the budget, so the
 chip has 2.83% (34 mV) on each rail. Its grid must carry the block's
-currents below (``make feed-currents``, R14).
+currents below (``make feed-currents``, R18).
 
 =========================  ===============================  ===============================
 Current                    VDD                              VSS
@@ -215,7 +215,7 @@ LEF), so the block takes at most 2% of a strap's limit.
 
 The project's DC electromigration check on the currents of the feed run
 found the worst segment at 47.2% of its limit, a 0.16 um Metal1 cell pin
-of ``VSS``, and 18.1% on the supply wires themselves (R14). TopVia2 and TopMetal2 were
+of ``VSS``, and 18.1% on the supply wires themselves (R18). TopVia2 and TopMetal2 were
 not modelled, and only static drop at the typical corner was analysed.
 
 4. Clocks
@@ -224,14 +224,14 @@ not modelled, and only static drop at the typical corner was analysed.
 ``clk`` runs at 130 MHz and ``reg_clk`` at 50 MHz, asynchronous to each
 other. Both run at 25 MHz in scan shift. The insertion delay from each
 clock port to the registers, for the chip's clock balancing, is listed
-below for release 1.1 (run R14) on the extracted parasitics. The ECO's
+below for release 1.1 (run R18) on the extracted parasitics. The ECO's
 registers and spare flops left every figure as it was in release 1.0
-(R11) but the slow minimum, 1 ps later.
+(R11) but the slow minimum, 1 ps earlier, which widens the skew by 1 ps.
 
 ===========  ======  =======================  =========  ========
 Clock        Corner  Min / mean / max (ns)    Skew (ns)  Levels
 ===========  ======  =======================  =========  ========
-``clk``      slow    1.764 / 1.867 / 1.969    0.206      12
+``clk``      slow    1.762 / 1.867 / 1.969    0.207      12
 ``clk``      fast    0.747 / 0.805 / 0.865    0.118      12
 ``reg_clk``  slow    0.705 / 0.712 / 0.720    0.015      7
 ``reg_clk``  fast    0.310 / 0.315 / 0.319    0.009      7
@@ -239,7 +239,7 @@ Clock        Corner  Min / mean / max (ns)    Skew (ns)  Levels
 
 Each SRAM clock pin is clocked ahead of its capture flops, 0.395 to
 0.540 ns at the slow corner and 0.170 to 0.239 ns at the fast corner
-(R14), so that the read has that much more time and the SRAM inputs keep
+(R18), so that the read has that much more time and the SRAM inputs keep
 their hold. This advance is inside the block. The chip balances only
 against the register insertion above.
 
@@ -298,7 +298,7 @@ Every register of the block is a scan flop. The eight chains were
 stitched by location after placement in release 1.0 (1,650 or 1,651 flops
 on each ``clk`` chain, run R11). The ECO of release 1.1 put its 43 new
 registers and the 49 spare flops into chains 0 to 6, each just ahead of
-the nearest flop of release 1.0, which gives the lengths below (run R14).
+the nearest flop of release 1.0, which gives the lengths below (run R17).
 
 =======  ===========  =========  ==================================
 Chain    Clock        Length     Ports

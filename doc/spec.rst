@@ -472,18 +472,18 @@ away gets no flop, because such a stub broke the clock slew limit (158 ps
 for 150 ps at 287 um, run R14). The ECO stage stitches each spare flop
 into the scan chain of the nearest ``clk`` flop (section 9).
 
-The figures below were measured on release 1.1's layout (run R14) by
+The figures below were measured on release 1.1's layout (run R17) by
 ``make spare-reach`` (``scripts/spare_reach.py``), which fails on a cell
 beyond 300 um or on fewer than 940 spares.
 
 ======================================  ==============================================
 Item                                    Value
 ======================================  ==============================================
-Logic cells, routed                     111,218
+Logic cells, routed                     111,046
 Clusters                                71 (7 at units, 7 on the spine, 57 for reach)
 Spare cells                             950, 49 of them flops
 Worst distance                          272.1 um (``u_feedthrough.ft_stage2_data[45]``)
-Mean distance                           138.4 um
+Mean distance                           138.5 um
 Spare cell area                         10,424 um2 (0.17% of the core)
 Existing cells moved                    0
 Free ``clk`` leaf nets taken            47, for 49 flops

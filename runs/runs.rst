@@ -33,6 +33,8 @@ R13    r13_full_drc.rst                 extra DRC   n/a        n/a       n/a    
 R14    r14_eco.rst                      ECO         +0.139     0         +0.062     52 / 3    0       1,727,185
 R15    r15_release.rst                  release     +0.139     0         +0.062     52 / 3    0       1,727,185
 R16    r16_full_drc.rst                 extra DRC   n/a        n/a       n/a        n/a       0 8/9   n/a
+R17    r17_eco_routes.rst               ECO         +0.139     0         +0.062     0 / 0     0       1,725,667
+R18    r18_release.rst                  release     +0.139     0         +0.062     0 / 0     0       1,725,667
 =====  ===============================  ==========  =========  ========  =========  ========  ======  ===============
 
 Routed figures are those of the sign-off command's timing and layout
@@ -44,8 +46,11 @@ hold that the clock tree and its repair then fix. The overflow of R02 is
 that of a trial global route of the placed design. R13 runs the kit's
 extra DRC rules on release 1.0, and R14 to R16 are of release 1.1, the
 functional ECO on release 1.0's layout. R14's overflow is that of the
-ECO's incremental global routes, and the DRC column of R13 and R16 gives
-the extra rules' markers and the parts that finished of nine.
+ECO's incremental global routes. R17 and R18 are the same ECO with new
+cells kept off the SRAMs and crowded nets routed again, and their
+overflow is that which the first and the last detailed route of the ECO
+start from. The DRC column of R13 and R16 gives the extra rules' markers
+and the parts that finished of nine.
 
 The testbench, coverage and mutant runs are recorded apart, in
 ``v01_bench_and_mutants.rst``. The sign-off command writes its recorded
