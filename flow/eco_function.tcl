@@ -505,7 +505,10 @@ proc end_route {block report} {
                 if {$net eq "NULL"} {
                     set net [$block findNet $name]
                 }
-                if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && ![clock_net $net]} {
+                # A dont_touch net, such as a spare cell's tie, can't be
+                # disconnected, and keeps its route.
+                if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && ![clock_net $net]
+                    && ![$net isDoNotTouch]} {
                     dict set crowded [$net getName] $net
                 }
             }
