@@ -54,7 +54,7 @@ signoff-record: final eco-function views
 
 # Release 1.0, the start of the ECO, with its own RTL
 signoff-1.0: final
-	signoff run signoff/snipefly_1_0.toml --release -j 12 --out $(SIGNOFF_OUT)/full_1_0
+	signoff run signoff/snipefly_1_0.toml --release -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/full_1_0
 
 # The kit's extra DRC rules, apart from the sign-off run. With more than two
 # jobs the sign-off command cuts the deck into parts by rule and runs up to
