@@ -35,6 +35,9 @@ R15    r15_release.rst                  release     +0.139     0         +0.062 
 R16    r16_full_drc.rst                 extra DRC   n/a        n/a       n/a        n/a       0 8/9   n/a
 R17    r17_eco_routes.rst               ECO         +0.139     0         +0.062     0 / 0     0       1,725,667
 R18    r18_release.rst                  release     +0.139     0         +0.062     0 / 0     0       1,725,667
+R19    r19_full_drc.rst                 extra DRC   n/a        n/a       n/a        n/a       0 9/9   n/a
+R20    r20_release_1_0.rst              extra DRC   n/a        n/a       n/a        n/a       0 8/9   n/a
+R21    r20_release_1_0.rst              sign-off    +0.139     0         +0.062     n/a       0       1,709,078
 =====  ===============================  ==========  =========  ========  =========  ========  ======  ===============
 
 Routed figures are those of the sign-off command's timing and layout
@@ -49,8 +52,10 @@ functional ECO on release 1.0's layout. R14's overflow is that of the
 ECO's incremental global routes. R17 and R18 are the same ECO with new
 cells kept off the SRAMs and crowded nets routed again, and their
 overflow is that which the first and the last detailed route of the ECO
-start from. The DRC column of R13 and R16 gives the extra rules' markers
-and the parts that finished of nine.
+start from. The DRC column of R13, R16, R19 and R20 gives the extra
+rules' markers and the parts that finished of nine; R19 is of R17's
+layout and R20 of release 1.0's. R21 signs off release 1.0 under its own
+configuration.
 
 The testbench, coverage and mutant runs are recorded apart, in
 ``v01_bench_and_mutants.rst``. The sign-off command writes its recorded
