@@ -158,37 +158,38 @@ Clock skew, sign-off (ns)              n/a              0.194
 ===========================
 
 The worst setup path of each class at the slow corner in the ``func``
-mode, on extracted parasitics (``make route-timing``), against R14.
+mode, on extracted parasitics (``make route-timing``), against R14 and
+release 1.0 (R11, as read by ``make route-timing-1.0`` in run R14).
 
-=================================  ===========  ===========
-Class                              R14 (ns)     R17 (ns)
-=================================  ===========  ===========
-SRAM read to capture flop          0.598        0.598
-SRAM address and control           2.244        2.321
-Capture flop to group operand      4.934        4.937
-Crossbar broadcast                 0.133        0.133
-Multiplier, partial products       0.548        0.550
-Multiplier, products               0.805        0.805
-Reduce                             1.006        1.005
-Accumulate                         1.235        1.235
-Round and shift                    1.017        1.026
-Delta unit                         0.889        0.888
-Feed-through, input to stage 1     3.058        3.060
-Feed-through, stage 1 to stage 2   2.960        2.960
-Feed-through, stage 2 to output    2.265        2.238
-AFE inputs                         2.958        2.960
-AFE ready output                   2.997        2.873
-Delta stream outputs               1.875        1.874
-Delta ready input                  0.900        0.902
-Register port inputs               7.517        7.517
-Register port outputs              10.472       10.472
-Port to core crossing              5.758        5.759
-Core to port crossing              6.512        6.512
-Reset inputs                       1.653        1.656
-Clip flags to register file        4.843        4.770
-Clip count                         0.566        0.766
-Register file                      1.703        1.758
-=================================  ===========  ===========
+=================================  ===========  ===========  ===========
+Class                              R11 (ns)     R14 (ns)     R17 (ns)
+=================================  ===========  ===========  ===========
+SRAM read to capture flop          0.598        0.598        0.598
+SRAM address and control           2.427        2.244        2.321
+Capture flop to group operand      4.936        4.934        4.937
+Crossbar broadcast                 0.133        0.133        0.133
+Multiplier, partial products       0.561        0.548        0.550
+Multiplier, products               0.805        0.805        0.805
+Reduce                             1.009        1.006        1.005
+Accumulate                         1.235        1.235        1.235
+Round and shift                    1.033        1.017        1.026
+Delta unit                         0.889        0.889        0.888
+Feed-through, input to stage 1     3.060        3.058        3.060
+Feed-through, stage 1 to stage 2   2.960        2.960        2.960
+Feed-through, stage 2 to output    2.238        2.265        2.238
+AFE inputs                         2.960        2.958        2.960
+AFE ready output                   2.873        2.997        2.873
+Delta stream outputs               1.888        1.875        1.874
+Delta ready input                  0.914        0.900        0.902
+Register port inputs               7.518        7.517        7.517
+Register port outputs              10.472       10.472       10.472
+Port to core crossing              5.759        5.758        5.759
+Core to port crossing              6.512        6.512        6.512
+Reset inputs                       1.657        1.653        1.656
+Clip flags to register file        no cells     4.843        4.770
+Clip count                         no cells     0.566        0.766
+Register file                      1.766        1.703        1.758
+=================================  ===========  ===========  ===========
 
 The worst path is still the crossbar broadcast, at +0.133 ns, which the
 ECO does not touch. The classes that moved by more than a few

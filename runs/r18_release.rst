@@ -81,3 +81,25 @@ and ``equiv-eco``, exit status 0 each, ``scan_en`` held at 0). The feed
 run gave 0.161% on ``VDD`` and 0.167% on ``VSS``, and ``make
 feed-currents`` on it 68.81 mA on each rail, as in run R14. The layout
 gate passed with nothing pending.
+
+4. Clock report
+===============
+
+The clock report on the views' extracted parasitics (``make
+clock-report`` within ``make signoff``, ``func`` mode) gave the trees of
+release 1.1 below. At the slow corner only the earliest ``clk`` register
+moved against R14, 2 ps earlier, which widens the skew by 1 ps.
+
+.. code-block:: text
+
+   slow corner
+   clock    sinks       count      min     mean      max     skew  levels typical
+   clk      registers   11645    1.762    1.867    1.969    0.207      12      11
+   clk      srams          11    1.283    1.394    1.446    0.163       8       7
+   reg_clk  registers      96    0.705    0.712    0.720    0.015       7       7
+
+   fast corner
+   clock    sinks       count      min     mean      max     skew  levels typical
+   clk      registers   11645    0.747    0.805    0.865    0.118      12      11
+   clk      srams          11    0.549    0.599    0.624    0.075       8       7
+   reg_clk  registers      96    0.310    0.315    0.319    0.009       7       7
