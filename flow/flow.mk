@@ -295,11 +295,16 @@ $(VIEWS_DIR)/snipefly_fast.lib: $(RELEASE_DIR)/snipefly.gds $(STAMP_DIR)/views.s
 #  Timing by path class
 # --------------------------------------------------------------------------
 
+# Each release is timed into a folder of its own. Make judges a report by
+# its date alone, so with one folder for both releases it can show one
+# release's table under the other's name.
+ROUTE_REPORTS = $(FLOW_BUILD)/reports/route_$(RELEASE_VARIANT)
+
 .PHONY: place-timing cts-timing route-timing
 place-timing: $(FLOW_BUILD)/reports/place/classes.txt
 cts-timing: $(FLOW_BUILD)/reports/cts/classes.txt
-route-timing: $(FLOW_BUILD)/reports/route/func/classes.txt $(FLOW_BUILD)/reports/route/shift/classes.txt
-	cat $(FLOW_BUILD)/reports/route/func/sram_clocks.txt
+route-timing: $(ROUTE_REPORTS)/func/classes.txt $(ROUTE_REPORTS)/shift/classes.txt
+	cat $(ROUTE_REPORTS)/func/sram_clocks.txt
 
 TIMING_LIBS = \
     SLOW_LIB_FILES="$(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(SRAM_LIB_DIR)/$(SRAM_VIEW)_slow_1p08V_125C.lib" \
@@ -307,9 +312,11 @@ TIMING_LIBS = \
 TIMING_SCRIPTS = $(addprefix $(FLOW_DIR)/,report_timing.tcl parasitics.tcl sram_clocks.tcl layer_rc.tcl)
 
 # $(1) database, $(2) report folder, $(3) 1 behind the clock tree,
-# $(4) SDC, $(5) placement or extracted
+# $(4) SDC, $(5) placement or extracted. A class without a path writes no
+# file, so the class files of an earlier run are removed first.
 define report_timing
 	mkdir -p $(2)
+	rm -f $(2)/class_*.txt
 	ODB_FILE=$(ORFS_RESULTS)/$(1).odb SDC_FILE=$(4) REPORT_DIR=$(2) CLOCK_TREE_BUILT=$(3) PARASITICS=$(5) \
 	PLATFORM_DIR=$(PLATFORM_DIR) PDK_ROOT=$(PDK_ROOT) $(TIMING_LIBS) \
 	    $(PNR_RUN) $(FLOW_DIR)/report_timing.tcl > $(2)/report.log 2>&1
@@ -331,7 +338,7 @@ $(FLOW_BUILD)/reports/route_1_0/%/classes.txt: $(FINAL_DIR)/snipefly.gds $(TIMIN
 	$(call report_timing,6_final,$(dir $@),1,$(PROJECT_DIR)/constraints/$*.sdc,extracted)
 
 # After routing, each mode is timed at both corners on extracted wires.
-$(FLOW_BUILD)/reports/route/%/classes.txt: $(RELEASE_DIR)/snipefly.gds $(TIMING_SCRIPTS) $(PROJECT_DIR)/constraints/%.sdc
+$(ROUTE_REPORTS)/%/classes.txt: $(RELEASE_DIR)/snipefly.gds $(TIMING_SCRIPTS) $(PROJECT_DIR)/constraints/%.sdc
 	$(call report_timing,../$(RELEASE_VARIANT)/6_final,$(dir $@),1,$(PROJECT_DIR)/constraints/$*.sdc,extracted)
 
 # --------------------------------------------------------------------------

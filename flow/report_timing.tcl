@@ -46,6 +46,20 @@ foreach corner {slow fast} {
             [worst_slack -$side -scene $corner] [total_negative_slack -$side -scene $corner]]
     }
 }
+
+# Port budget references
+foreach clock {clk reg_clk} {
+    set budget [at_mean_arrival $clock]
+    if {[llength $budget] < 4} continue
+    set pin [lindex $budget 3]
+    with_output_to_variable text { report_arrival -scene slow -digits 6 $pin }
+    if {![regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
+        error "no rising $clock arrival at [get_full_name $pin] in scene slow"
+    }
+    puts $summary [format "%-7s port budgets from %s, clock %.4f ns (slow)" $clock \
+        [get_full_name $pin] [expr {($early + $late) / 2}]]
+}
+
 foreach check {max_slew max_capacitance max_fanout} {
     with_output_to_variable text { report_check_types -$check -violators }
     puts $summary [format "%-17s violators %d" $check [regexp -all -line {VIOLATED} $text]]

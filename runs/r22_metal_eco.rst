@@ -162,8 +162,9 @@ delta ready to DONE (1.2)        no path           +0.889
 
 Every class of release 1.1 keeps its slack within 13 ps, apart from two
 output classes that gained: the feed-through stage 2 to output (27 ps)
-and the AFE ready output (124 ps). Both lie far from the changed nets,
-and the cause of their gain was not looked into. The new
+and the AFE ready output (124 ps). Both lie far from the changed nets;
+section 7 gives the cause, a change of the register from which the
+constraints count the port budgets. The new
 path from ``dlt_ready`` through the event gates and the 1.1 mm event wire
 into DONE has 0.889 ns and is now the worst of the delta-ready class,
 13 ps below release 1.1's worst. The worst path into the two new flops
@@ -217,7 +218,150 @@ the inverter in c33 and on to c30 in the register file.
 .. image:: r22_changed.png
    :width: 420
 
-7. Not checked
+7. Gain of two output classes
+=============================
+
+The two output classes that gained slack in section 4 gained it in the
+constraints, not in the layout. The SDC counts every port budget of the
+``clk`` domain from the clock pin of the register nearest the mean clock
+arrival (``at_mean_arrival clk`` in the ``func`` and ``shift`` modes). On
+release 1.1 this register is ``gen_group[0].u_group.sum[31]``, and on release
+1.2 it is ``u_regs.gen_order[123].value[2]``. The timer credits clock
+reconvergence pessimism on the clock path that the launching flop shares
+with that register, so the budget of a port depends on where its flop sits
+in the clock tree relative to the register. The receiver outside the block
+is not clocked through these buffers, so the credit is not a physical
+margin.
+
+The reference changed because the new wires couple to clock nets whose wires
+did not change. Of the 3691 clock nets, 116 have other parasitics on release
+1.2. The largest change is on ``clknet_leaf_4_clk_free_tap_42632801``, which
+gained 2.13 fF at the slow corner, with 3.67 fF of coupling to
+``spare_c30_sdff_1_scan_out``. At the slow corner 3592 of the 11656 clock
+sinks arrive later, by up to 1.84 ps, and none earlier. The mean moves from
+1.777493 ns to 1.777507 ns. The clock arrivals of the two registers nearest
+the mean did not change. On release 1.1 they were 0.922 ps (``sum[31]``)
+and 0.948 ps (``gen_order[123].value[2]``) from the mean. On release 1.2
+they are 0.935 ps and 0.934 ps from it, so the choice flipped on a
+difference of 1 fs.
+
+The launch side of both paths is the same on both releases to 0.1 ps. The
+launch clock, each stage's delay and slew, and the parasitics of each path
+net are unchanged. No changed net is a coupling neighbour of any net on
+either path. The AFE ready flop shares its clock path with
+``gen_order[123].value[2]`` down to ``clkbuf_0_clk_free_tap_31632691``, but
+with ``sum[31]`` only down to ``clk_center_59832972``. The feed-through flop
+shares it with ``gen_order[123].value[2]`` down to
+``clk_free_hub_59632970``. The new reference register also arrives 1.8 ps
+later. The table below splits the required time of both paths at the slow
+corner, from full-clock path reports made on each layout with the class
+report's setup.
+
+==============================  ===========  ===========  ===========  ===========
+Item (ns)                       AFE ready    AFE ready    ft_out[60]   ft_out[60]
+                                1.1          1.2          1.1          1.2
+==============================  ===========  ===========  ===========  ===========
+Launch clock at flop            1.8752       1.8752       1.7965       1.7965
+Data arrival                    2.8258       2.8258       3.0605       3.0605
+Reference register clock        9.3797       9.3815       9.3797       9.3815
+Common clock path, late         0.5275       1.8104       0.5275       0.7858
+Reconvergence credit            0.0502       0.1724       0.0502       0.0748
+Output budget                   3.5000       3.5000       3.9000       3.9000
+Required time                   5.6990       5.8229       5.2990       5.3254
+Slack                           +2.8732      +2.9971      +2.2385      +2.2649
+==============================  ===========  ===========  ===========  ===========
+
+The AFE ready output gains 122.2 ps of credit and 1.8 ps of later reference,
+124.0 ps in all. The feed-through output gains 24.6 ps and 1.8 ps, 26.4 ps in
+all. Every other port class of ``clk`` moves by the 1.8 ps alone, inputs
+down and outputs up.
+
+The release 1.1 column of section 4 is not stale. The class report was run
+again on both layouts with the committed scripts, SDC, libraries and
+extraction, each into a folder of its own (run R27). Both columns came out as in
+section 4. The logs of both runs read the same libraries and SDC, and the
+extraction counts 112283 nets on release 1.1 and 112296 on release 1.2. To
+confirm the cause, each layout was then timed with a copy of the SDC that
+names the other release's reference register (A is ``sum[31]``, B is
+``gen_order[123].value[2]``). The table below lists every class of the
+``func`` mode at the slow corner from these four runs.
+
+=================================  ==========  ==========  ==========  ==========
+Class                              1.1         1.2         1.2, ref A  1.1, ref B
+=================================  ==========  ==========  ==========  ==========
+SRAM read to capture flop          +0.598      +0.598      +0.598      +0.598
+SRAM address and control           +2.321      +2.319      +2.319      +2.321
+capture flop to group operand      +4.937      +4.937      +4.937      +4.937
+crossbar broadcast                 +0.133      +0.133      +0.133      +0.133
+multiplier, partial products       +0.550      +0.550      +0.550      +0.550
+multiplier, products               +0.805      +0.805      +0.805      +0.805
+reduce                             +1.005      +1.005      +1.005      +1.005
+accumulate                         +1.235      +1.235      +1.235      +1.235
+round and shift                    +1.026      +1.025      +1.025      +1.026
+delta unit                         +0.888      +0.888      +0.888      +0.888
+feed-through input to stage 1      +3.060      +3.058      +3.060      +3.058
+feed-through stage 1 to stage 2    +2.960      +2.960      +2.960      +2.960
+feed-through stage 2 to output     +2.238      +2.265      +2.238      +2.265
+AFE inputs                         +2.960      +2.958      +2.960      +2.958
+AFE ready output                   +2.873      +2.997      +2.873      +2.997
+delta stream outputs               +1.874      +1.876      +1.874      +1.876
+delta ready input                  +0.902      +0.889      +0.891      +0.900
+register port inputs               +7.517      +7.517      +7.517      +7.517
+register port outputs              +10.472     +10.472     +10.472     +10.472
+port to core crossing              +5.759      +5.759      +5.759      +5.759
+core to port crossing              +6.512      +6.508      +6.508      +6.512
+reset inputs                       +1.656      +1.654      +1.656      +1.654
+clip flags to register file        +4.770      +4.770      +4.770      +4.770
+clip count                         +0.766      +0.766      +0.766      +0.766
+register file                      +1.758      +1.757      +1.757      +1.758
+DONE and IRQ_ENABLE[7] (1.2)       +6.596      +2.832      +2.832      +6.596
+delta ready to DONE (1.2)          no path     +0.889      +0.891      no path
+=================================  ==========  ==========  ==========  ==========
+
+With one reference for both releases, every port class of release 1.2 equals
+release 1.1's. The differences that remain are 1 to 4 ps on the SRAM
+address, round and shift, core to port and register file classes, and the
+new paths into DONE. The ``shift`` mode shows the same +124 ps and +27 ps on
+the same two classes. The lines below are from the AFE ready reports of the
+two releases.
+
+.. code-block:: text
+
+   release 1.1
+   0.0383    0.0010    9.3797 ^ gen_group[0].u_group.sum[31]$_DFF_P_/CLK (sg13g2_sdfrbpq_1)
+                       0.0502    9.1990   clock reconvergence pessimism
+                                 2.8732   slack (MET)
+   release 1.2
+   0.0386    0.0006    9.3815 ^ u_regs.gen_order[123].value[2]$_DFFE_PP0P_/CLK (sg13g2_sdfrbpq_1)
+                       0.1724    9.3229   clock reconvergence pessimism
+                                 2.9971   slack (MET)
+
+Two faults of the flow were found beside the cause, and neither changed the
+figures of section 4. ``make route-timing`` wrote both releases into one
+report folder and decided by file dates whether to run. After a release 1.2
+run, a run with ``RELEASE=1.1`` therefore counts as done and prints release
+1.2's table, because release 1.1's layout is older than that report. This
+was reproduced with the same rules on empty files. A class without a path
+also leaves the previous run's class file in place (release 1.2's ``delta
+ready to DONE`` file was found beside release 1.1's reports). The change to
+``flow/flow.mk`` times each release into ``reports/route_release_1_1`` or
+``reports/route_release_1_2`` and removes the class files before a run. With
+the change to ``flow/report_timing.tcl``, the class report also writes the reference register of each clock and its
+clock arrival into ``summary.txt``, so that a change of reference shows next
+to the table. With both changes, ``make route-timing`` with and without
+``RELEASE=1.1`` gave the two columns of section 4 again, class for class,
+and named ``gen_group[0].u_group.sum[31]`` and
+``u_regs.gen_order[123].value[2]`` as the references (run R27).
+
+The port budgets themselves still depend on a register chosen to within
+femtoseconds, and they still take the reconvergence credit. Taking the
+credit out of the port budgets changes the constraints that sign-off reads,
+and is left open. Sign-off's own timing of release 1.2 (section 5) referred the budgets
+to ``gen_group[0].u_group.op_tap[49]`` and gave +3.003 ns at ``afe_ready``
+and +2.391 ns at ``ft_out_data[60]``. Its reports do not list these two paths
+in full, so its split into clock, credit and data delay was not read.
+
+8. Not checked
 ==============
 
 The kit's extra DRC rules ran apart on the release 1.2 GDS (run R24),
