@@ -352,7 +352,7 @@ Address      Bits                Access  Use
 0x000        ``ID[7:4]``         RO      REVISION, 1 in release 1.1 and 0 in release 1.0
 0x003        ``STATUS[6]``       W1C     CLIPPED, sticky, set by any clipped output
 0x004        ``IRQ_ENABLE[6]``   RW      brings CLIPPED onto ``rp_irq``
-0x00B        ``CLIP_COUNT``      RC      clipped outputs, 32 bits, wraps, cleared by a write
+0x00B        ``CLIP_COUNT``      WC      clipped outputs, 32 bits, wraps, cleared by a write
 ===========  ==================  ======  ==================================================
 
 Firmware reads ``ID.REVISION`` before it uses the other three, because

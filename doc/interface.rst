@@ -241,13 +241,13 @@ Address      Name                  Access  Contents
                                            [7] DONE; state: [8] DECODING, [9] RAW0_BUSY,
                                            [10] RAW1_BUSY
 0x004        ``IRQ_ENABLE``        RW      [7:0], one bit for each sticky bit of STATUS
-0x005        ``SCAN_COUNT``        RC      scans decoded
-0x006        ``OVERRUN_COUNT``     RC      scans dropped for want of a raw bank
-0x007        ``BAD_HEADER_COUNT``  RC      scans dropped for a bad index
-0x008        ``TRUNC_COUNT``       RC      scans cut short
-0x009        ``COEF_BUSY``         RC      cycles with every coefficient bank read
-0x00A        ``COEF_SPAN``         RC      cycles from each scan's first to last coefficient read
-0x00B        ``CLIP_COUNT``        RC      clipped outputs of decoded scans
+0x005        ``SCAN_COUNT``        WC      scans decoded
+0x006        ``OVERRUN_COUNT``     WC      scans dropped for want of a raw bank
+0x007        ``BAD_HEADER_COUNT``  WC      scans dropped for a bad index
+0x008        ``TRUNC_COUNT``       WC      scans cut short
+0x009        ``COEF_BUSY``         WC      cycles with every coefficient bank read
+0x00A        ``COEF_SPAN``         WC      cycles from each scan's first to last coefficient read
+0x00B        ``CLIP_COUNT``        WC      clipped outputs of decoded scans
 0x010-0x017  ``SET_SHIFT[s]``      RW      [4:0] output shift of set s
 0x020        ``COEF_ADDR``         RW      [11:9] bank, [8:0] word
 0x021        ``COEF_DATA_LO``      RW      coefficient window, bits 31:0
@@ -258,9 +258,9 @@ Address      Name                  Access  Contents
 0x200-0x3FF  ``ORDER[o][j]``       RW      [5:0] at 0x200 + 64 o + j, for j < 48
 ===========  ====================  ======  ==========================================================
 
-Every register resets to 0. RO registers ignore writes. An RC counter is 32
-bits wide, wraps, and is cleared by a write of any value. A write to either
-``COEF_BUSY`` or ``COEF_SPAN`` clears both. Writing 1 to a sticky bit of
+Every register resets to 0. RO registers ignore writes. A WC (write clears)
+counter is 32 bits wide, wraps, and is cleared by a write of any value. A
+write to either ``COEF_BUSY`` or ``COEF_SPAN`` clears both. Writing 1 to a sticky bit of
 ``STATUS`` clears it; a bit that is set in the same cycle stays set.
 ``rp_irq`` is high while any sticky bit of ``STATUS`` is set with its bit of
 ``IRQ_ENABLE``. Entries j = 48 to 63 of each order table read 0 and ignore
@@ -348,8 +348,9 @@ write to ``SET_SHIFT[s]`` of a set in use                 not performed, ``STATU
 write to an entry of an order table in use                not performed, ``STATUS.REJECTED`` set, acknowledged
 other coefficient bank access during a decode             performed; the array pauses one cycle for it
 read of a table or set shift in use                       performed, returns the value in use
-baseline access during the delta unit's updates           performed between two word updates; if it meets an
-                                                          update of the same word, the order of the two is free
+baseline access during the delta unit's updates           performed between two word updates, never inside a
+                                                          word's read and write-back; a word that is ready in
+                                                          the same cycle as the access goes first
 AFE header while both raw banks are busy                  scan dropped as an overrun (section 4)
 header with a bad set or order index                      scan dropped as a bad header (section 4)
 scan cut short by a new header                            partial scan discarded as truncated (section 4)
@@ -360,6 +361,36 @@ follows. A write to a set, table or shift that is checked in the cycle before
 the header naming it is accepted is performed, and the header is then taken
 with the new value. A raw bank that is freed in the cycle in which a header
 arrives is not yet free for that header, which counts as an overrun.
+
+A register access is performed in one ``clk`` cycle, after the crossing and
+a decode cycle, and the port gives no fixed latency to that cycle. The table
+below gives the outcome when the cycle in which a write is performed is also
+the cycle of an event that changes the same register. The same rules hold for
+every size of the block.
+
+========================================================  ========================================================
+Write, in the cycle of                                    Outcome
+========================================================  ========================================================
+a WC counter, an increment of it                          the count held before that cycle is cleared and the
+                                                          cycle's increment is kept, so the counter then reads
+                                                          the increment (1, or up to G for ``CLIP_COUNT``)
+``COEF_BUSY`` or ``COEF_SPAN``, an increment of either    both are cleared, and each keeps its own increment of
+                                                          that cycle
+1 to a sticky bit of ``STATUS``, the event that sets it   the bit stays set (OVERRUN, BAD_HEADER, TRUNCATED,
+                                                          STRAY, CLIPPED, DONE)
+``STATUS``, an access that sets REJECTED or PORT_ABORT    cannot occur: both are set by an access, and the port
+                                                          performs one access at a time
+``IRQ_ENABLE``, a sticky bit being set                    both take effect; ``rp_irq`` follows the new enable
+                                                          and the new bit from the next cycle
+``CTRL.ENABLE``, an AFE header                            the header is handled with ENABLE as it was before the
+                                                          write
+``THRESH`` or ``CTRL.UPDATE``, a scan's baseline          each word of the scan uses the value that stands in the
+updates                                                   cycle of its own update, so one scan can use both
+========================================================  ========================================================
+
+A read returns the register as it stands one cycle before the cycle in
+which a write made at the same point would be performed. An event in the
+cycle of the read shows in the next read.
 
 Every register access is acknowledged within 40 ``reg_clk`` cycles while
 both domains are out of reset.
