@@ -18,6 +18,7 @@ include scripts/checks.mk
 include scripts/spares.mk
 include scripts/views.mk
 include scripts/feed.mk
+include scripts/power.mk
 include eco/release_1_2.mk
 
 # ----------------------------------------------------------------------------
