@@ -19,6 +19,7 @@ include scripts/spares.mk
 include scripts/views.mk
 include scripts/feed.mk
 include scripts/power.mk
+include formal/formal.mk
 include eco/release_1_2.mk
 
 # ----------------------------------------------------------------------------
@@ -89,7 +90,7 @@ full-drc-1.0: final
 # The RTL checks come first, then the flow at full size through detailed
 # routing with the checks on each stage's layout.
 test: model-check model-fault-check signoff-bench bench-groups bench-groups-1.2 bench-random xcheck \
-    xcheck-negative
+    xcheck-negative formal-mutant99 formal-mutant99-negative
 	$(MAKE) synth equiv-synth
 	$(MAKE) place check-floorplan check-floorplan-negative early checks-placed
 	$(MAKE) final equiv-final
