@@ -59,6 +59,48 @@ MUTANTS = {
          "                        half_order[half*3 +: 3] <= load_scan_order;\n"
          "                    end\n"),
     ],
+    # Draw of seed 2. Mutant numbers differ between draws, so these keys
+    # carry the seed.
+    "s2_4": [
+        ("sf_mac_group.v",
+         "module sf_mac_group (",
+         "module sf_mac_group #(parameter VALID_KEPT = 0) ("),
+        ("sf_mac_group.v",
+         "            product_valid <= 1'b0;\n",
+         ""),
+        ("sf_mac_group.v",
+         "            product_valid <= part_valid;\n",
+         ""),
+        ("sf_mac_group.v",
+         "    // ========================================================================\n"
+         "    // C2: operand and tap registers\n",
+         "    generate\n"
+         "        if (VALID_KEPT) begin : gen_kept\n"
+         "            always @(posedge gated_clk) begin\n"
+         "                product_valid <= part_valid;\n"
+         "            end\n"
+         "        end else begin : gen_reset\n"
+         "            always @(posedge gated_clk or negedge rst_n) begin\n"
+         "                if (!rst_n) begin\n"
+         "                    product_valid <= 1'b0;\n"
+         "                end else begin\n"
+         "                    product_valid <= part_valid;\n"
+         "                end\n"
+         "            end\n"
+         "        end\n"
+         "    endgenerate\n"
+         "\n"
+         "    // ========================================================================\n"
+         "    // C2: operand and tap registers\n"),
+        ("snipefly.v",
+         "            sf_mac_group u_group (",
+         "            sf_mac_group #(.VALID_KEPT(group == 2)) u_group ("),
+    ],
+    "s2_23": [
+        ("sf_sequencer.v",
+         "                queue_head <= ~queue_head;\n",
+         "                queue_head <= ~1'b0;\n"),
+    ],
 }
 
 # --------------------------------------------------------------------------
@@ -248,7 +290,11 @@ log_file: eqcheck.log
 """
 
 # Mutants compared on the sequencer unit rather than on the whole block
-UNIT_MUTANTS = {99, 106}
+UNIT_MUTANTS = {99, 106, "s2_23"}
+
+
+def key(text):
+    return int(text) if text.isdigit() else text
 
 
 def copy_rtl(source, target):
@@ -259,7 +305,7 @@ def copy_rtl(source, target):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("mutant", type=int, choices=sorted(MUTANTS))
+    parser.add_argument("mutant", type=key, choices=list(MUTANTS))
     parser.add_argument("out")
     parser.add_argument("--rtl", default="rtl")
     parser.add_argument("--lib", action="append", default=[])
