@@ -6,7 +6,7 @@ PROJECT_DIR := $(abspath .)
 SIGNOFF_CFG := signoff/snipefly_1_2.toml
 SIGNOFF_OUT := build/signoff
 
-.PHONY: all test signoff-bench early signoff clean-signoff
+.PHONY: all test signoff-bench signoff-bench-seed2 early signoff clean-signoff
 
 all: test
 
@@ -36,6 +36,10 @@ SIGNOFF_JOBS ?= 12
 # RTL and testbench.
 signoff-bench: release-1.2-sources
 	signoff run $(SIGNOFF_CFG) --only lock,design,bench,coverage,mutants -j 4 --out $(SIGNOFF_OUT)/bench
+
+# The same checks with the mutant check's second draw
+signoff-bench-seed2: release-1.2-sources
+	signoff run $(SIGNOFF_CFG) --only lock,design,bench,coverage,mutants --seed 2 -j 4 --out $(SIGNOFF_OUT)/bench_seed2
 
 # Constraints and taps on the placed design, in every mode and corner. The
 # placement is release 1.0's, which release 1.1's settings time.
@@ -90,7 +94,8 @@ full-drc-1.0: final
 # The RTL checks come first, then the flow at full size through detailed
 # routing with the checks on each stage's layout.
 test: model-check model-fault-check signoff-bench bench-groups bench-groups-1.2 bench-random xcheck \
-    xcheck-negative formal-mutant99 formal-mutant99-negative
+    xcheck-negative formal-mutant99 formal-mutant99-negative \
+    formal-mutant23 formal-mutant23-negative
 	$(MAKE) synth equiv-synth
 	$(MAKE) place check-floorplan check-floorplan-negative early checks-placed
 	$(MAKE) final equiv-final
