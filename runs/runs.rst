@@ -43,6 +43,7 @@ R23    r23_release.rst                  release     +0.139     0         +0.062 
 R24    r24_full_drc.rst                 extra DRC   n/a        n/a       n/a        n/a       0 8/9   n/a
 R26    r26_power.rst                    power       n/a        n/a       n/a        n/a       n/a     n/a
 R27    r22_metal_eco.rst                classes     +0.133 c   0         +0.065 c   n/a       n/a     n/a
+R28    v02_meet_and_mutants.rst         sign-off    +0.139     0         +0.062     0         0       1,725,667
 =====  ===============================  ==========  =========  ========  =========  ========  ======  ===============
 
 Routed figures are those of the sign-off command's timing and layout
@@ -66,7 +67,7 @@ overflow; R24 runs the extra rules on its GDS. R26 splits release 1.2's
 power on the workload into its parts, and R27 times the path classes of
 releases 1.1 and 1.2 again, each in a folder of its own, with the
 project's class report (c), whose slack differs a little from the sign-off
-command's.
+command's. R28 is the record run of release 1.2 with the bench of V02.
 
 The testbench, coverage and mutant runs are recorded apart, in
 ``v01_bench_and_mutants.rst`` and, for release 1.2's bench with both draws

@@ -95,7 +95,36 @@ for example a counter whose clear drops the increment of its cycle, a
 clear that wins over a set, or read data taken one cycle early (testbench
 notes, section 9.5).
 
-4. Not checked
+4. Sign-off record
+==================
+
+Run R28 is ``make signoff-record`` on commit f6b15ef, with this bench and
+release 1.2's layout, four jobs, beside the extra-rule runs of R25. It
+took 40 minutes and gave SIGNOFF PASS with 30 checks passed, and every
+figure that it writes to ``runs/signoff.csv`` came out as in R22, so the
+file did not change. Its main figures are listed below.
+
+.. code-block:: text
+
+   PASS  frozen       10 of 10 items passed, 405 s
+   PASS  slack        36 of 36 items passed, 590 s
+   PASS  mutants      2 of 2 items passed, 2153 s
+   SIGNOFF PASS snipefly: 30 passed; not applicable: rebuilt, levels, faults, record
+
+=========================================  ==============
+Figure                                     R28
+=========================================  ==============
+Setup slack, slow corner, ``func``         +0.139 ns
+Hold slack, fast corner                    +0.062 ns
+Cells added, removed, resized, moved       0, 0, 0, 0
+Mutants caught, all and control            96.7% and 90%
+Line and branch coverage                   99.78% and 99.10%
+Simulated time of all runs                 11.3 s
+Power on the workload                      82.58 mW
+Static IR drop                             0.165%
+=========================================  ==============
+
+5. Not checked
 ==============
 
 ``CTRL.UPDATE`` written in mid-scan, and a ``CLIP_COUNT`` write against
