@@ -41,6 +41,7 @@ R21    r20_release_1_0.rst              sign-off    +0.139     0         +0.062 
 R22    r22_metal_eco.rst                sign-off    +0.139     0         +0.062     0         0       1,725,667
 R23    r23_release.rst                  release     +0.139     0         +0.062     0         0       1,725,667
 R24    r24_full_drc.rst                 extra DRC   n/a        n/a       n/a        n/a       0 8/9   n/a
+R25    r25_full_drc.rst                 extra DRC   n/a        n/a       n/a        n/a       0 9/9   n/a
 R26    r26_power.rst                    power       n/a        n/a       n/a        n/a       n/a     n/a
 R27    r22_metal_eco.rst                classes     +0.133 c   0         +0.065 c   n/a       n/a     n/a
 R28    v02_meet_and_mutants.rst         sign-off    +0.139     0         +0.062     0         0       1,725,667
@@ -63,7 +64,8 @@ rules' markers and the parts that finished of nine; R19 is of R17's
 layout and R20 of release 1.0's. R21 signs off release 1.0 under its own
 configuration. R22 to R24 are of release 1.2, the metal-only ECO on
 release 1.1's spare cells, whose single detailed route starts from no
-overflow; R24 runs the extra rules on its GDS. R26 splits release 1.2's
+overflow; R24 and R25 run the extra rules on its GDS, and R25 also the
+part of LU.c and LU.c1 on release 1.0's. R26 splits release 1.2's
 power on the workload into its parts, and R27 times the path classes of
 releases 1.1 and 1.2 again, each in a folder of its own, with the
 project's class report (c), whose slack differs a little from the sign-off
