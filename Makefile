@@ -88,6 +88,20 @@ full-drc-1.0: final
 	    --out $(SIGNOFF_OUT)/full_drc_1_0
 
 # ----------------------------------------------------------------------------
+# Power of release 1.2 over the workload window
+# ----------------------------------------------------------------------------
+
+# The power check and its timing over the workload window, from the first
+# scan header to the last delta word, and the breakdown of that figure.
+# Release 1.2's layout and sign-off stay as they are.
+.PHONY: power-window-1.2 power-breakdown-window-1.2
+power-window-1.2: eco-metal synth-1.2 release-1.2-sources
+	signoff run signoff/snipefly_1_2_window.toml --only power,slack -j 4 --out $(SIGNOFF_OUT)/power_window_1_2
+
+power-breakdown-window-1.2:
+	$(MAKE) power-breakdown POWER_SIGNOFF=$(SIGNOFF_OUT)/power_window_1_2 POWER_OUT=build/power_window_1_2
+
+# ----------------------------------------------------------------------------
 # Tests run on every landing
 # ----------------------------------------------------------------------------
 
