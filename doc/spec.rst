@@ -812,3 +812,190 @@ base layers (every cell and fill cell in its place) and clock tree, and
 the vias and wires from Via4 up, with nothing excepted
 (``signoff/snipefly_1_2.toml``). The netlist against which it proves the
 layout is the synthesis of the patched RTL.
+
+11. Release 1.3 power plan
+==========================
+
+Release 1.3 is a new full layout of release 1.2's function that draws less
+power. Its ports, register map, ``ID`` value and behaviour at every port
+are release 1.2's, and it is judged by release 1.2's testbench unchanged.
+The outline, the macro positions and orientations, the pins and the power
+grid are release 1.2's, so that it drops into the chip in its place. Its
+RTL is in ``release/1.3/rtl``, and its layout is made from its own
+synthesis through every stage of the flow.
+
+11.1 Baseline
+-------------
+
+Release 1.2 draws 82.6 mW averaged over the whole workload run (run R22)
+and 190.9 mW over the workload window, from the first scan header to the
+last delta word (run R29). The first 326 us of the 437 us run are
+configuration writes, during which the decode path is idle. The two
+figures are split below by the same method (runs R26 and R29).
+
+=========================================  ===========  ===========
+Part                                       Whole run    Window
+                                           (mW)         (mW)
+=========================================  ===========  ===========
+Flop clock pins                            37.2         51.1
+Clock buffers and inverters, internal      12.4         18.5
+Clock wires                                16.9         25.3
+SRAM clock pins and clock gates            0.1          0.4
+SRAM access                                3.3          47.9
+Flop data                                  6.3          23.3
+Combinational logic                        6.5          24.4
+Leakage                                    0.03         0.03
+**Total**                                  82.6         190.9
+=========================================  ===========  ===========
+
+In the window the five gates are open 80% of the time, against 20% over
+the whole run. The 5,764 free ``clk`` registers draw their clock pins at
+every edge in both. Of these, 4,422 load through an enable that is rarely
+high: the register file's tables never load while scans are decoded, and
+the delta unit loads on about one cycle in eight. The leaf trees below the
+taps take 26.1 mW in the window. Their bottom inverters are ``inv_8`` and
+``inv_16`` cells that present more capacitance than the registers they
+drive.
+
+11.2 Clock gates
+----------------
+
+Release 1.3 adds 23 clock gates, all ``sg13g2_slgcp_1`` cells behind
+``sf_clock_gate``, on the registers that load through an enable. They are
+listed below with the registers that each clocks in the synthesized
+netlist.
+
+=========================================  =========  ================================================
+Gate                                       Registers  Opens in the cycles of
+=========================================  =========  ================================================
+``u_regs.u_access_gate``                   215        the decode state, a register write, a window
+                                                      address step
+``u_regs.gen_order_gate[0..7]``            288 each   a write to that step-order table
+``u_delta.u_assembly_gate``                176        a batch from the groups, and while it empties
+``u_delta.u_rmw_gate``                     324        a word read, the difference, a baseline update,
+                                                      a window write and a window read
+``u_delta.u_queue_gate``                   520        an enqueue into the delta queue
+``u_coef_store.u_window_gate``             128        a coefficient window write, the end of a read
+``u_raw_writer.u_raw0_gate``, ``u_raw1``   64 each    a sample write into that raw bank
+``u_meas_buffer.gen_slice[0..7]``          192 each   a write to one of twelve steps of one half
+=========================================  =========  ================================================
+
+A gate's condition is the OR of the load conditions of its registers, and
+each register keeps its own load condition behind the gate, so every
+register loads at exactly the edges at which it loads in release 1.2. The
+measurement buffer's words were clocked by the buffer gate, which is open
+whenever a word is written. They now take the slice gates from ``clk``,
+and the buffer gate clocks the crossbar's 49 registers alone. The gates
+are grouped by unit and by table, so that a gate's registers lie close
+together and share taps.
+
+Each gate's test input is ``scan_en``, as for the five gates of release
+1.2, so every gate passes the clock in shift and every chain shifts through
+all its registers. The registers with an asynchronous reset are cleared
+whether their gate is open or not. After a reset every gate's condition
+is low until the register port or the AFE stream starts an access.
+
+With the gates, 1,922 ``clk`` registers and the 11 SRAM clock pins remain
+on free branches: the state machines, counters, pipelines and port
+registers that load every cycle or have no enable.
+
+11.3 Enable timing
+------------------
+
+A gate stands at the head of its branch, where release 1.2's gates stand,
+about 1.2 ns ahead of its registers at the slow corner. An enable path
+thus has that much less time than a path into the registers that it
+gates. Every condition above is decoded from registers in one to three
+gate levels, so the paths need under 2 ns of the 7.692 ns period. The
+register file's conditions start at the request fields that the register
+port holds from ``reg_clk``, and those paths are bounded by the crossings'
+one-period maximum delay, which ignores clock latency.
+
+The enable paths are timed as a class of their own (``gate_enable``), at
+the slow and the fast corner, by the project's timing report after
+routing.
+
+11.4 Clock tree
+---------------
+
+``flow/clock_tree_1_3.tcl`` builds the tree as in section 3.5, with the
+changes below.
+
+* Every gate gets taps of its own, so that no tap mixes the registers of
+  two gates, or of a gate and a free branch. The gated branch below a gate
+  then stops whole while the gate is closed.
+* The heads at the centre (28 gates and up to three free branches) are
+  spread over as many centre hubs as the fanout limit of eight needs, in
+  the order of their direction from the centre.
+* Hubs below the centre are ``sg13g2_buf_8`` in place of ``buf_16``, and
+  pads are ``sg13g2_buf_1`` in place of ``buf_4``. A ``buf_1`` pad at a
+  tap input has the delay of a ``buf_4`` pad (0.144 against 0.145 ns at
+  the slow corner, run R26) for a third of the energy.
+* The tree builder makes the leaf trees from ``sg13g2_inv_2``, ``inv_4``
+  and ``inv_8`` alone, so that a leaf inverter is sized for its eight
+  registers.
+
+The balance of section 3.5.3 runs again on the new tree. Insertion must
+stay within 2.0 ns and skew within 0.3 ns at the slow corner on extracted
+parasitics.
+
+11.5 Logic power
+----------------
+
+After routing and the timing ECO, a stage of its own
+(``flow/power_recovery.tcl``) downsizes cells and removes buffers on paths
+with slack, keeping 0.15 ns of setup slack at the slow corner in hand. The
+clock network and the buffers at the ports are held as they are. Resized
+cells are placed again and their nets routed again, and hold is repaired
+within the same footprints.
+
+11.6 Expected savings and costs
+-------------------------------
+
+The savings below are estimates from the breakdowns of section 11.1, with
+each newly gated register's clock pin and its share of the leaf tree, tap
+and pads counted at its gate's open share.
+
+=========================================  ===========  ===========
+Change                                     Whole run    Window
+                                           (mW)         (mW)
+=========================================  ===========  ===========
+Register file gated (2,519 registers)      20           20
+Delta unit, window and raw data gated      5            6
+Buffer slices (1,536 registers)            2            8
+Leaf inverters sized for their loads       3            5
+Pads and hubs                              3            3
+Logic downsizing                           under 1      about 1
+**Total**                                  about 33     about 43
+=========================================  ===========  ===========
+
+Release 1.3 should thus draw about 50 mW over the whole run and about
+148 mW in the window, against targets of 60 mW and 152.7 mW (80% of
+190.9 mW). The window figure leaves little margin, since 48 mW of it is
+SRAM access, which no clock change reduces.
+
+The costs are 23 gate cells, about 1.2 ns less for each enable path, and
+more taps, each with fewer registers (about 540 taps against 414). The
+smaller leaf inverters and hubs slow the tree, and the balance must then
+keep insertion under 2.0 ns. Skew between gated and free branches is set
+by the balance, which is no finer than one pad delay.
+
+11.7 Layout
+-----------
+
+Release 1.3 uses release 1.0's floorplan, pin, macro, row, grid, placement
+and routing scripts unchanged, so its outline, macros, pins and grid come
+out as release 1.2's. ``scripts/check_dropin.py`` compares release 1.3's
+abstract with release 1.2's (``release/1.2/snipefly.lef``), and its DEF
+with the macro places and the grid from Metal5 to TopMetal1 of release
+1.2's DEF (``release/1.2/dropin_reference.txt``).
+
+11.8 Verification
+-----------------
+
+Release 1.3 is judged by release 1.2's testbench and its twelve runs
+unchanged, by the two collision tests of the testbench notes, by the
+equivalence of its synthesized and final netlists with its RTL, and by the
+sign-off command with its own configuration
+(``signoff/snipefly_1_3.toml``), whose power is taken over the workload
+window. Every other target of release 1.2 holds.
