@@ -202,3 +202,190 @@ top-level testbench (``+test=NAME``) unless another check is named.
        capacitance and fanout limits of its buffer tree.
      - Own check ``scan-enable-timing`` at both corners on the extracted
        final layout, which fails when the input moves at 97% of the period.
+
+2. Release 1.3 power plan
+=========================
+
+The power plan of release 1.3 (specification, section 11) was reviewed
+by reading the specification alone, sections 1 to 11, before the RTL was
+changed. The RTL, the layout and the run records were not read in that
+review. Each finding below gives the failing case, its severity, the fix
+or the reason for none, and the check or run that covers it. High marks a
+broken function or sign-off target, medium a likely miss or an assumption
+that needs a test, and low a matter of clarity or margin.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P13-01
+     - If ``STATUS``, the counters or the interrupt level sat behind
+       ``u_access_gate``, a DONE or clip that comes after the decode state
+       ends, with ``dlt_ready`` low, would be lost.
+     - high
+     - None needed in the RTL: status, interrupt level, counters and the
+       clip flags load every cycle and stay on free branches. Section 11.2
+       now lists the registers behind each gate and those left free.
+     - The testbench's ``clip,done`` and ``meet`` runs on release 1.3; the
+       ``clips`` collision test.
+   * - P13-02
+     - A register read that loads a gated register outside the gate's
+       cycles would return stale data.
+     - high
+     - None needed: the read stage loads only in the decode state, which
+       opens ``u_access_gate``, and the read data register stays free.
+     - The testbench's ``regs`` and ``meet`` runs on release 1.3.
+   * - P13-03
+     - Nothing proves release 1.3's RTL equal to release 1.2's, so an
+       incomplete condition shows only where a run reaches it.
+     - medium
+     - Release 1.3's RTL is release 1.2's patched copy with the gates
+       added (specification, section 8). The release 1.2 testbench, all
+       twelve runs, passes on it unchanged. An equivalence proof between
+       the two RTLs was tried (section 3 of the run record of R30).
+     - Testbench runs of release 1.3; the equivalence of each netlist
+       with release 1.3's RTL.
+   * - P13-04
+     - An SRAM clock pin joined to a tap whose capture flops became gated
+       would sit below a gate.
+     - high
+     - None needed: every SRAM capture register loads every cycle and
+       stays free, and the clock stage put all 11 SRAM clock pins on free
+       hubs.
+     - The clock stage's ``SRAM clock`` lines; sign-off ``clocks`` and
+       ``slack``.
+   * - P13-05
+     - ``buf_8`` hubs and fuller centre hubs could push insertion over
+       2.0 ns, which the balance cannot take back.
+     - high
+     - Measured on the first layout: 1.859 ns at the slow corner, within
+       the limit with ``buf_8`` hubs.
+     - Sign-off ``clocks``; the project's clock report on extracted
+       parasitics.
+   * - P13-06
+     - The balance constants were fitted on release 1.0's tree, so the
+       skew of the new tree is not known until extracted.
+     - medium
+     - Skew is measured on each layout at the slow corner against 0.3 ns.
+     - Sign-off ``clocks``; the project's clock report.
+   * - P13-07
+     - Smaller hubs, leaf inverters and pads could break the clock slew
+       limit, and an SRAM pin on a weak pad would slow it.
+     - medium
+     - The pads of a tap that carries an SRAM pin stay ``sg13g2_buf_8``
+       (section 3.5.4), and slew is checked.
+     - Sign-off ``electrical`` and ``clocks``.
+   * - P13-08
+     - The enable paths are timed only after routing, and the gates move
+       away from their enable logic in the clock stage.
+     - medium
+     - The ``gate_enable`` class is reported after the clock tree and
+       after routing, at both corners.
+     - ``make gate-enable-timing``.
+   * - P13-09
+     - An enable taken from an input port would carry an external delay
+       that the plan does not budget.
+     - medium
+     - Found so for one gate: the delta queue's entries load on an
+       enqueue alone, but an enqueue is a push that does not bypass to the
+       output register, which depends on ``dlt_ready``. That path is timed
+       with the port's input budget of 3.9 ns and kept. Every other
+       condition is decoded from registers, and DONE stays free.
+     - ``make gate-enable-timing`` names each enable's start point
+       (``dlt_ready`` into ``u_queue_gate``).
+   * - P13-10
+     - Power recovery could remove hold buffers and slow paths that it
+       judges on estimates.
+     - high
+     - The stage holds the clock network, the port buffers and the hold
+       buffers, repairs hold after it, and runs a setup repair round when
+       extraction reads less than 0.1 ns. A first trial lost 0.145 ns of
+       setup, and the stage was changed before it was kept.
+     - The stage's own report; sign-off ``slack`` in both modes at every
+       corner.
+   * - P13-11
+     - The whole-run and window columns of section 11.1 do not add up as
+       one run, since the window's SRAM access alone would average 12 mW
+       over the whole run.
+     - medium
+     - The power check weighs state-dependent tables by the static
+       probabilities of a run, which do not average linearly over its
+       parts, so each figure stands only for its own interval. Both
+       columns come from one method, and release 1.3 is measured by it.
+     - Runs R26 and R29; release 1.3's window and whole-run figures.
+   * - P13-12
+     - The window estimate left 4.7 mW of margin and priced none of the
+       costs.
+     - medium
+     - The window power was measured on the first layout before the plan
+       went on (144.96 mW against 152.75 mW).
+     - Sign-off ``power`` with the window goal.
+   * - P13-13
+     - Sign-off judges only the window, so nothing checks the 60 mW
+       whole-run target.
+     - medium
+     - A measurement configuration of release 1.3 without the window is
+       run, and ``make power-breakdown`` splits it.
+     - ``make power-whole-1.3`` and ``make power-breakdown-whole-1.3``.
+   * - P13-14
+     - Release 1.0's floorplan script sizes the core from the netlist, so
+       release 1.3's own synthesis gives another outline.
+     - medium
+     - Found so: the first layout came out 0.48 um wider. Release 1.3's
+       floorplan hook sets release 1.2's die and core.
+     - ``make check-dropin``; sign-off ``placement`` utilization.
+   * - P13-15
+     - The plan does not say whether the new layout gets spare cells.
+     - medium
+     - Release 1.3 is laid out from RTL without the spare clusters that
+       release 1.1's ECO added. This is listed as open.
+     - Not covered.
+   * - P13-16
+     - Chains hop across more branches, and the new gates' test inputs
+       join the ``scan_en`` tree.
+     - medium
+     - Hold is repaired in ``shift`` as in ``func``, and the gates' test
+       inputs are endpoints of the ``scan_en`` tree's own timing.
+     - Sign-off ``slack`` in ``shift`` at the fast corner; ``make
+       scan-shift``; ``make scan-enable-timing``.
+   * - P13-17
+     - Up to 31 double-width clock wires leave the centre over the
+       crossbar.
+     - medium
+     - Judged at global route: no overflow.
+     - The flow gate's global-route overflow.
+   * - P13-18
+     - The leaf and pad savings were priced on release 1.2's ungated tree.
+     - low
+     - Release 1.3 is judged by its measured power only.
+     - Sign-off ``power``.
+   * - P13-19
+     - The access gate and the queue gate could be split further.
+     - low
+     - Not done, since the measured window power meets its goal.
+     - Not covered.
+   * - P13-20
+     - Zero-delay simulation can misorder transfers between free and
+       gated clocks, and the gate latch starts unknown.
+     - low
+     - The gate-level simulation of the sign-off command runs the final
+       netlist. A simulation with delays was not run.
+     - Sign-off ``gatesim``; the four-state reset simulation.
+   * - P13-21
+     - Counts and names in section 11 disagree.
+     - low
+     - Corrected in section 11.
+     - None.
+   * - P13-22
+     - A gated register with a synchronous clear needs the clear in its
+       gate's condition.
+     - low
+     - None needed: no gated register has a synchronous clear, and the
+       gated registers with an asynchronous reset are cleared without a
+       clock.
+     - Testbench ``resets`` and ``reset_sweep`` runs on release 1.3.

@@ -613,6 +613,8 @@ Release  Change                                                      Reason
 1.2      ``STATUS.DONE``, ``IRQ_ENABLE[7]`` and ``ID.REVISION`` 2    change request: firmware polls ``SCAN_COUNT`` to
          (interface, section 5.2)                                    learn that a scan is decoded and asks for an
                                                                      interrupt, made in the metal layers alone
+1.3      23 clock gates on registers that load through an enable     power: 66.5 mW of the 82.6 mW is clock network
+         (section 11), with function, registers and ``ID`` as 1.2's  (runs R26 and R29)
 =======  ==========================================================  ==================================================
 
 Release 1.0 keeps its own copy of the RTL in ``release/1.0/rtl``, from which
@@ -620,7 +622,9 @@ its layout is rebuilt. Release 1.1 is made from that layout by a functional
 ECO (section 9), not by a new layout from the RTL. Release 1.2's RTL and
 testbench are release 1.1's with ``eco/release_1_2.patch`` applied to a
 copy under ``build/``, and its layout is made from release 1.1's by a
-metal-only ECO (section 10).
+metal-only ECO (section 10). Release 1.3's RTL, in ``release/1.3/rtl``, is
+release 1.2's patched copy with the clock gates of section 11, and its
+layout is made anew from its own synthesis.
 
 The block is one flat level, so timing across a hierarchy of hardened
 partitions does not apply. Its timing is judged flat by the sign-off
@@ -876,7 +880,7 @@ Gate                                       Registers  Opens in the cycles of
                                                       a window write and a window read
 ``u_delta.u_queue_gate``                   520        an enqueue into the delta queue
 ``u_coef_store.u_window_gate``             128        a coefficient window write, the end of a read
-``u_raw_writer.u_raw0_gate``, ``u_raw1``   64 each    a sample write into that raw bank
+``u_raw_writer.u_raw0_gate``, ``raw1``     64 each    a sample write into that raw bank
 ``u_meas_buffer.gen_slice[0..7]``          192 each   a write to one of twelve steps of one half
 =========================================  =========  ================================================
 
@@ -885,9 +889,17 @@ each register keeps its own load condition behind the gate, so every
 register loads at exactly the edges at which it loads in release 1.2. The
 measurement buffer's words were clocked by the buffer gate, which is open
 whenever a word is written. They now take the slice gates from ``clk``,
-and the buffer gate clocks the crossbar's 49 registers alone. The gates
-are grouped by unit and by table, so that a gate's registers lie close
-together and share taps.
+and the buffer gate, with its condition unchanged, clocks the crossbar's
+49 registers alone. The gates are grouped by unit and by table, so that a
+gate's registers lie close together and share taps.
+
+``u_access_gate`` clocks the decode stage (the selects, the read register
+and the busy flags), the ``CTRL``, ``THRESH`` and ``IRQ_ENABLE`` fields,
+the set shifts and the window address and staging registers. The status
+bits, the interrupt level, the counters, the clip flags, the access state
+and the read data register load in every cycle or on events of the
+pipeline, and stay on free branches, as do the SRAM read registers and
+the delta output register.
 
 Each gate's test input is ``scan_en``, as for the five gates of release
 1.2, so every gate passes the clock in shift and every chain shifts through
@@ -912,8 +924,12 @@ port holds from ``reg_clk``, and those paths are bounded by the crossings'
 one-period maximum delay, which ignores clock latency.
 
 The enable paths are timed as a class of their own (``gate_enable``), at
-the slow and the fast corner, by the project's timing report after
-routing.
+the slow and the fast corner, behind the clock tree on placement
+estimates and on the extracted final layout
+(``flow/report_gate_enables.tcl``). One condition takes an input: the
+delta queue's enqueue is a push that does not pass straight to the output
+register, which depends on ``dlt_ready``. That path is timed with the
+port's input budget of 3.9 ns.
 
 11.4 Clock tree
 ---------------
@@ -930,24 +946,31 @@ changes below.
 * Hubs below the centre are ``sg13g2_buf_8`` in place of ``buf_16``, and
   pads are ``sg13g2_buf_1`` in place of ``buf_4``. A ``buf_1`` pad at a
   tap input has the delay of a ``buf_4`` pad (0.144 against 0.145 ns at
-  the slow corner, run R26) for a third of the energy.
+  the slow corner, run R26) for a third of the energy. The pads of a tap
+  that carries an SRAM clock pin stay ``sg13g2_buf_8``.
+* The balance counts a ``buf_1`` pad as 0.105 ns, and a gate's estimated
+  delay at 0.77 of itself against 0.87 for the buffers, from the first
+  layout's extraction (run R30).
 * The tree builder makes the leaf trees from ``sg13g2_inv_2``, ``inv_4``
   and ``inv_8`` alone, so that a leaf inverter is sized for its eight
   registers.
 
 The balance of section 3.5.3 runs again on the new tree. Insertion must
 stay within 2.0 ns and skew within 0.3 ns at the slow corner on extracted
-parasitics.
+parasitics. The SRAM capture registers stay free, so every SRAM clock pin
+joins a free tap.
 
 11.5 Logic power
 ----------------
 
 After routing and the timing ECO, a stage of its own
 (``flow/power_recovery.tcl``) downsizes cells and removes buffers on paths
-with slack, keeping 0.15 ns of setup slack at the slow corner in hand. The
-clock network and the buffers at the ports are held as they are. Resized
-cells are placed again and their nets routed again, and hold is repaired
-within the same footprints.
+with slack, keeping 0.3 ns of setup slack at the slow corner in hand on
+the resizer's estimates. The clock network, the buffers at the ports and
+the hold buffers are held as they are. Resized cells are placed again and
+their nets routed again, and hold is repaired within the same footprints.
+Where the extracted setup slack then reads under 0.1 ns, a setup repair
+round follows in the same way.
 
 11.6 Expected savings and costs
 -------------------------------
@@ -975,7 +998,8 @@ Release 1.3 should thus draw about 50 mW over the whole run and about
 SRAM access, which no clock change reduces.
 
 The costs are 23 gate cells, about 1.2 ns less for each enable path, and
-more taps, each with fewer registers (about 540 taps against 414). The
+more taps, each with fewer registers (about 560 taps against release
+1.2's 414, run R26). The
 smaller leaf inverters and hubs slow the tree, and the balance must then
 keep insertion under 2.0 ns. Skew between gated and free branches is set
 by the balance, which is no finer than one pad delay.
@@ -983,9 +1007,14 @@ by the balance, which is no finer than one pad delay.
 11.7 Layout
 -----------
 
-Release 1.3 uses release 1.0's floorplan, pin, macro, row, grid, placement
-and routing scripts unchanged, so its outline, macros, pins and grid come
-out as release 1.2's. ``scripts/check_dropin.py`` compares release 1.3's
+Release 1.3 uses release 1.0's pin, macro, row, grid, placement and
+routing scripts unchanged. Release 1.0's floorplan script sizes the core
+from the netlist, and release 1.3's netlist gave a core 0.48 um wider, so
+release 1.3's floorplan hook (``flow/floorplan_1_3.tcl``) sets release
+1.2's die (2,631.36 x 2,400.30 um) and core instead. Its macros, pins and
+grid then come out as release 1.2's. Release 1.3 has no spare cells, since
+release 1.2's came from the functional ECO of release 1.1 and not from the
+flow. ``scripts/check_dropin.py`` compares release 1.3's
 abstract with release 1.2's (``release/1.2/snipefly.lef``), and its DEF
 with the macro places and the grid from Metal5 to TopMetal1 of release
 1.2's DEF (``release/1.2/dropin_reference.txt``).
