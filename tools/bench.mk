@@ -31,6 +31,28 @@ bench-groups-1.2: release-1.2-sources
 	$(REL12_BENCH) BENCH_BUILD=$(abspath build/tb/poppy-1.2-g2) tools/run_bench.sh -s poppy -g 2 workload lossless clip,done
 	$(REL12_BENCH) BENCH_BUILD=$(abspath build/tb/poppy-1.2-g3) tools/run_bench.sh -s poppy -g 3 workload lossless clip,done
 
+# Release 1.3's RTL with release 1.2's testbench: every run, then G = 2
+# and G = 3, resets from random start states and the four-state runs
+R13_BENCH = RTL_DIR=release/1.3/rtl TB_DIR=build/release_1_2/tb DESIGN_JSON=release/1.3/design.json
+
+.PHONY: bench-1.3 bench-verilator-1.3 bench-groups-1.3 bench-random-1.3 xcheck-1.3
+bench-1.3: release-1.2-sources
+	$(R13_BENCH) BENCH_BUILD=$(abspath build/tb/poppy-1.3) tools/run_bench.sh -s poppy all
+
+bench-verilator-1.3: release-1.2-sources
+	$(R13_BENCH) BENCH_BUILD=$(abspath build/tb/verilator-1.3) tools/run_bench.sh -s verilator all
+
+bench-groups-1.3: release-1.2-sources
+	$(R13_BENCH) BENCH_BUILD=$(abspath build/tb/poppy-1.3-g2) tools/run_bench.sh -s poppy -g 2 workload lossless clip,done
+	$(R13_BENCH) BENCH_BUILD=$(abspath build/tb/poppy-1.3-g3) tools/run_bench.sh -s poppy -g 3 workload lossless clip,done
+
+bench-random-1.3: release-1.2-sources
+	$(R13_BENCH) BENCH_BUILD=$(abspath build/tb/poppy-1.3-r7) tools/run_bench.sh -s poppy -r 7 resets,feedthrough reset_sweep
+	$(R13_BENCH) BENCH_BUILD=$(abspath build/tb/poppy-1.3-r11) tools/run_bench.sh -s poppy -r 11 resets,feedthrough workload
+
+xcheck-1.3: release-1.2-sources
+	$(R13_BENCH) BENCH_BUILD=$(abspath build/tb/poppy-1.3-x) tools/run_bench.sh -s poppy resets,feedthrough regs
+
 # Resets from random start states
 bench-random:
 	tools/run_bench.sh -s poppy -r 7 resets reset_sweep feedthrough

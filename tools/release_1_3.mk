@@ -43,7 +43,7 @@ $(R13_SYNTH_DIR)/reference.v: $(STAMP_DIR)/r13_reference.sum
 # The synthesized netlist against the RTL with the synthesis stages as
 # hints, and the final netlist in functional mode as for the other releases
 R13_EQUIV_SYNTH_DIR = $(R13_BUILD)/equiv_synth
-R13_EQUIV_FINAL_DIR = $(R13_BUILD)/equiv_final
+R13_EQUIV_FINAL_DIR = $(FLOW_BUILD)/equiv_1_3
 R13_FINAL_NETLIST   = $(R13_BUILD)/snipefly.v
 
 .PHONY: equiv-synth-1.3 equiv-1.3
@@ -72,8 +72,11 @@ equiv-1.3: $(R13_FINAL_NETLIST)
 	$(call equiv_layout,$(R13_EQUIV_FINAL_DIR),$(R13_FINAL_NETLIST),$(R13_RTL_FILES))
 
 # Release 1.3's synthesized netlist against release 1.2's RTL, which has
-# five clock gates where release 1.3 has 28: the proof must take each new
-# gate for the load enables of the registers behind it.
+# five clock gates where release 1.3 has 28. Each gate stands for the
+# enable of its registers, and both designs start from their resets held
+# for four ticks, since the measurement buffer's words load only while the
+# buffer gate is open, which holds from reset on and not in every state.
+# Scan is held off.
 R13_EQUIV_1_2_DIR = $(R13_BUILD)/equiv_1_2_rtl
 
 .PHONY: equiv-rtl-1.2-1.3
@@ -89,7 +92,11 @@ equiv-rtl-1.2-1.3: $(R13_SYNTH_NETLIST) release-1.2-sources
 	    "verilog_design1_top: snipefly" \
 	    "verilog_design2_top: snipefly" \
 	    "liberty_files: ['$(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib', '$(SRAM_LIB_DIR)/$(SRAM_VIEW)_slow_1p08V_125C.lib']" \
-	    "mode: replace" \
+	    "mode: reset" \
+	    "reset: {rst_n: 0, reg_rst_n: 0}" \
+	    "reset_cycles: 4" \
+	    "clock_gates: as_enables" \
+	    "constants: {scan_en: 0}" \
 	    "golden_x: free" \
 	    "coarse_cells: true" \
 	    "clock: [clk, reg_clk]" \
