@@ -3,7 +3,7 @@
 # ============================================================================
 
 PROJECT_DIR := $(abspath .)
-SIGNOFF_CFG := signoff/snipefly_1_2.toml
+SIGNOFF_CFG := signoff/snipefly_1_3.toml
 SIGNOFF_OUT := build/signoff
 
 .PHONY: all test signoff-bench signoff-bench-seed2 early signoff clean-signoff
@@ -12,11 +12,14 @@ all: test
 
 include model/Makefile.inc
 include flow/flow.mk
+include flow/release_1_3.mk
 include tools/bench.mk
+include tools/collide.mk
 include tools/mutant_equiv.mk
 include scripts/checks.mk
 include scripts/spares.mk
 include scripts/views.mk
+include scripts/dropin.mk
 include scripts/feed.mk
 include scripts/power.mk
 include formal/formal.mk
@@ -32,35 +35,67 @@ SPARE_CHECKS = spare-reach spare-reach-negative
 # other runs.
 SIGNOFF_JOBS ?= 12
 
-# Lock, design files, the testbench, coverage and mutants on release 1.2's
-# RTL and testbench.
+# Release 1.3's sign-off configuration, and release 1.2's
+SIGNOFF_CFG_1_2 := signoff/snipefly_1_2.toml
+
+# Lock, design files, the testbench, coverage and mutants on release 1.3's
+# RTL with the locked testbench, with the mutant check's default and second
+# draw, and the same on release 1.2's RTL
+.PHONY: signoff-bench-1.2 signoff-bench-seed2-1.2
 signoff-bench: release-1.2-sources
-	signoff run $(SIGNOFF_CFG) --only lock,design,bench,coverage,mutants -j 4 --out $(SIGNOFF_OUT)/bench
+	signoff run $(SIGNOFF_CFG) --only lock,design,bench,coverage,mutants -j 4 --out $(SIGNOFF_OUT)/bench_1_3
 
-# The same checks with the mutant check's second draw
 signoff-bench-seed2: release-1.2-sources
-	signoff run $(SIGNOFF_CFG) --only lock,design,bench,coverage,mutants --seed 2 -j 4 --out $(SIGNOFF_OUT)/bench_seed2
+	signoff run $(SIGNOFF_CFG) --only lock,design,bench,coverage,mutants --seed 2 -j 4 --out $(SIGNOFF_OUT)/bench_seed2_1_3
 
-# Constraints and taps on the placed design, in every mode and corner. The
-# placement is release 1.0's, which release 1.1's settings time.
-early: $(FLOW_BUILD)/placed.def
+signoff-bench-1.2: release-1.2-sources
+	signoff run $(SIGNOFF_CFG_1_2) --only lock,design,bench,coverage,mutants -j 4 --out $(SIGNOFF_OUT)/bench
+
+signoff-bench-seed2-1.2: release-1.2-sources
+	signoff run $(SIGNOFF_CFG_1_2) --only lock,design,bench,coverage,mutants --seed 2 -j 4 --out $(SIGNOFF_OUT)/bench_seed2
+
+# Constraints and taps on the placed design, in every mode and corner:
+# release 1.3's placement, and release 1.0's, which release 1.1's settings
+# time
+.PHONY: early-1.0
+early: release-1.2-sources $(R13_BUILD)/placed.def
+	signoff run $(SIGNOFF_CFG) --early $(R13_BUILD)/placed.def -j 4 --out $(SIGNOFF_OUT)/early_1_3
+
+early-1.0: $(FLOW_BUILD)/placed.def
 	signoff run signoff/snipefly.toml --early $(FLOW_BUILD)/placed.def -j 4 --out $(SIGNOFF_OUT)/early
 
-# The release sign-off of release 1.2, built from release 1.0's layout
-# through both ECOs, then the own checks that read its results: outline
-# and scan targets, scan shift, electromigration, clock tree, scan enable,
-# TopMetal layers, the layout gate, the equivalence of every release's
-# final netlist, the spare cells' reach, IR drop fed at the chip's straps
-# and the layers that the metal-only change touched. The release compares
-# its figures with runs/signoff.csv, which only a run of its own may write.
-.PHONY: signoff-record signoff-1.1 signoff-1.0
-signoff: final eco-function eco-metal synth-1.2 views
-	signoff run $(SIGNOFF_CFG) --release -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/full; status=$$?; \
-	$(MAKE) checks scan-enable-timing-negative flow-gate check-floorplan-routed equiv-final equiv-eco equiv-1.2 \
-	    $(SPARE_CHECKS) ir-feed em-feed metal-layers || status=1; exit $$status
+# The release sign-off of release 1.3, a new layout from its own RTL, then
+# the own checks that read its results: scan shift, electromigration, clock
+# tree, scan enable, TopMetal layers, the layout gate, the outline after
+# routing, the equivalence of its final netlist, the gate enables, the
+# drop-in check against release 1.2, and IR drop fed at the chip's straps.
+# The release compares its figures with runs/signoff.csv, which only a run
+# of its own may write.
+.PHONY: signoff-record signoff-1.2 signoff-record-1.2 signoff-1.2-checks signoff-1.1 signoff-1.0
+signoff: final-1.3 synth-1.3 release-1.2-sources views
+	signoff run $(SIGNOFF_CFG) --release -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/full_1_3; status=$$?; \
+	$(MAKE) checks scan-enable-timing-negative flow-gate check-floorplan-routed equiv-1.3 \
+	    gate-enable-timing check-dropin ir-feed em-feed || status=1; exit $$status
 
-signoff-record: final eco-function eco-metal synth-1.2 views
-	signoff run $(SIGNOFF_CFG) --record -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/full
+signoff-record: final-1.3 synth-1.3 release-1.2-sources views
+	signoff run $(SIGNOFF_CFG) --record -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/full_1_3
+
+# Release 1.2, built from release 1.0's layout through both ECOs, with its
+# own checks, among them the equivalence of every earlier release's final
+# netlist, the spare cells' reach and the layers that the metal-only change
+# touched
+signoff-1.2: final eco-function eco-metal synth-1.2
+	$(MAKE) RELEASE=1.2 views
+	signoff run $(SIGNOFF_CFG_1_2) --release -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/full; status=$$?; \
+	$(MAKE) RELEASE=1.2 signoff-1.2-checks || status=1; exit $$status
+
+signoff-1.2-checks:
+	$(MAKE) checks scan-enable-timing-negative flow-gate check-floorplan-routed equiv-final equiv-eco equiv-1.2 \
+	    $(SPARE_CHECKS) ir-feed em-feed metal-layers
+
+signoff-record-1.2: final eco-function eco-metal synth-1.2
+	$(MAKE) RELEASE=1.2 views
+	signoff run $(SIGNOFF_CFG_1_2) --record -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/full
 
 # Release 1.1, the start of the metal-only ECO, with its own RTL
 signoff-1.1: final eco-function
@@ -75,8 +110,12 @@ signoff-1.0: final
 # four at once, the latch-up rules in parts of their own; with two or fewer
 # it runs the deck whole on one core, which took over five hours here. Each
 # part holds 2 to 4 GB.
-.PHONY: full-drc full-drc-1.1 full-drc-1.0
-full-drc: eco-metal
+.PHONY: full-drc full-drc-1.2 full-drc-1.1 full-drc-1.0
+full-drc: final-1.3
+	signoff run signoff/snipefly_full_drc.toml -D layout=release_1_3 -D synth=synth_1_3 --only drc -j 8 \
+	    --out $(SIGNOFF_OUT)/full_drc_1_3
+
+full-drc-1.2: eco-metal
 	signoff run signoff/snipefly_full_drc.toml --only drc -j 8 --out $(SIGNOFF_OUT)/full_drc_1_2
 
 full-drc-1.1: eco-function
@@ -102,20 +141,35 @@ power-breakdown-window-1.2:
 	$(MAKE) power-breakdown POWER_SIGNOFF=$(SIGNOFF_OUT)/power_window_1_2 POWER_OUT=build/power_window_1_2
 
 # ----------------------------------------------------------------------------
+# Power of release 1.3 over the whole workload run
+# ----------------------------------------------------------------------------
+
+# Release 1.3 signs off over the window, so its whole-run figure, against
+# which the 60 mW target stands, is measured apart as R26 measured release
+# 1.2's.
+.PHONY: power-whole-1.3 power-breakdown-whole-1.3
+power-whole-1.3: final-1.3 synth-1.3
+	signoff run signoff/snipefly_1_3_whole.toml --only power,slack -j 4 --out $(SIGNOFF_OUT)/power_whole_1_3
+
+power-breakdown-whole-1.3:
+	$(MAKE) power-breakdown POWER_SIGNOFF=$(SIGNOFF_OUT)/power_whole_1_3 POWER_OUT=build/power_whole_1_3
+
+# ----------------------------------------------------------------------------
 # Tests run on every landing
 # ----------------------------------------------------------------------------
 
-# The RTL checks come first, then the flow at full size through detailed
-# routing with the checks on each stage's layout.
-test: model-check model-fault-check signoff-bench bench-groups bench-groups-1.2 bench-random xcheck \
-    xcheck-negative formal-mutant99 formal-mutant99-negative \
+# The RTL checks of release 1.3 with the locked testbench come first, with
+# the collision tests on releases 1.2 and 1.3 and the formal proofs, then
+# release 1.3's flow at full size through detailed routing with the checks
+# on each stage's layout.
+test: model-check model-fault-check signoff-bench bench-groups-1.3 bench-random-1.3 xcheck-1.3 \
+    xcheck-negative bench-collide bench-collide-negative formal-mutant99 formal-mutant99-negative \
     formal-mutant23 formal-mutant23-negative
-	$(MAKE) synth equiv-synth
-	$(MAKE) place check-floorplan check-floorplan-negative early checks-placed
-	$(MAKE) final equiv-final
-	$(MAKE) eco-function equiv-eco
-	$(MAKE) eco-metal synth-1.2 equiv-1.2 metal-layers flow-gate flow-gate-negative check-floorplan-routed \
-	    check-floorplan-routed-negative scan-shift checks-negative $(SPARE_CHECKS)
+	$(MAKE) synth-1.3 equiv-synth-1.3
+	$(MAKE) place-1.3 check-floorplan-1.3 check-floorplan-negative-1.3 early checks-placed
+	$(MAKE) final-1.3 equiv-1.3 flow-gate flow-gate-negative check-floorplan-routed check-floorplan-routed-negative \
+	    scan-shift checks-negative check-dropin-layout check-dropin-negative gate-enable-timing \
+	    gate-enable-timing-negative
 
 # ----------------------------------------------------------------------------
 # Gate on the flow's last layout

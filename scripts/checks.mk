@@ -7,7 +7,10 @@ include $(PROJECT_DIR)/tools/checks_tools.mk
 
 CHECKS_DIR    = $(PROJECT_DIR)/scripts
 DFT_BUILD     = $(PROJECT_DIR)/build/dft
-FLOW_RESULTS  = $(FLOW_BUILD)/orfs/results/ihp-sg13g2/snipefly/base
+# Release 1.3 is laid out in a flow variant of its own; the earlier
+# releases start from release 1.0's.
+CHECK_VARIANT = $(if $(filter 1.3,$(RELEASE)),release_1_3,base)
+FLOW_RESULTS  = $(FLOW_BUILD)/orfs/results/ihp-sg13g2/snipefly/$(CHECK_VARIANT)
 CHECKS_PYTHON ?= python3
 LAYOUT_PYTHON ?= $(PYTHON_EXE)
 
@@ -23,7 +26,7 @@ CHECK_LIBS_fast = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
 # Final views, and the layout as placed
 FINAL_DEF  ?= $(RELEASE_DIR)/snipefly.def
 FINAL_GDS  ?= $(RELEASE_DIR)/snipefly.gds
-PLACED_DEF ?= $(FLOW_BUILD)/placed.def
+PLACED_DEF ?= $(if $(filter 1.3,$(RELEASE)),$(FLOW_BUILD)/release_1_3/placed.def,$(FLOW_BUILD)/placed.def)
 
 # Runs a check on a bad input and passes only if the check fails.
 # $(1) name, $(2) log, $(3) command
@@ -50,7 +53,7 @@ checks-negative: scan-stitch-negative scan-shift-negative em-check-negative \
 SCAN_ODB     ?= $(FLOW_RESULTS)/3_3_place_gp.odb
 SCAN_SDC     ?= $(FLOW_RESULTS)/2_floorplan.sdc
 SCAN_NETLIST ?= $(RELEASE_DIR)/snipefly.v
-SCAN_CHAINS  ?= $(FLOW_BUILD)/orfs/reports/ihp-sg13g2/snipefly/release_1_1/scan_chains.rpt
+SCAN_CHAINS  ?= $(FLOW_BUILD)/orfs/reports/ihp-sg13g2/snipefly/$(if $(filter 1.3,$(RELEASE)),release_1_3,release_1_1)/scan_chains.rpt
 
 SCAN_NETLIST_RUN = PLATFORM_DIR=$(PLATFORM_DIR) LIB_FILES="$(CHECK_LIBS_slow)" \
     ODB_FILE=$(SCAN_ODB) SDC_FILE=$(SCAN_SDC) STITCH_TCL=$(PROJECT_DIR)/flow/scan_stitch.tcl \
@@ -96,7 +99,7 @@ scan-stitch-negative: $(SCAN_ODB)
 # The currents are those of the sign-off's static IR analysis, on the DEF
 # that it read.
 EM_DEF    ?= $(FINAL_DEF)
-EM_IR_DIR ?= $(PROJECT_DIR)/build/signoff/full/ir
+EM_IR_DIR ?= $(PROJECT_DIR)/build/signoff/full$(if $(filter 1.3,$(RELEASE)),_1_3,)/ir
 EM_CASES   = $(DFT_BUILD)/em/cases
 
 EM_CHECK = $(CHECKS_PYTHON) $(CHECKS_DIR)/em_check.py --lef $(CHECK_TECH_LEF)
@@ -133,7 +136,7 @@ em-check-negative:
 CLOCK_DEF       ?= $(FINAL_DEF)
 CLOCK_SDC       ?= $(PROJECT_DIR)/constraints/func.sdc
 CLOCK_MODE      ?= propagated
-CLOCK_SPEF_DIR  ?= $(FLOW_BUILD)/views
+CLOCK_SPEF_DIR  ?= $(VIEWS_DIR)
 CLOCK_SPEF_slow ?= $(CLOCK_SPEF_DIR)/snipefly_slow.spef
 CLOCK_SPEF_fast ?= $(CLOCK_SPEF_DIR)/snipefly_fast.spef
 
@@ -158,7 +161,7 @@ clock_report_log = $(DFT_BUILD)/clock/$(1)_$(2)
 
 # Both modes at both corners on the extracted wires of the final layout,
 # which the hand-off views write. The limits hold at the slow corner.
-clock-report: $(FLOW_BUILD)/views/snipefly_fast.lib
+clock-report: $(VIEWS_DIR)/snipefly_fast.lib
 	mkdir -p $(DFT_BUILD)/clock
 	$(foreach mode,func shift,$(foreach corner,slow fast,\
 	    $(call clock_report_run,$(corner),$(CLOCK_DEF),$(CLOCK_MODE),$(CLOCK_SPEF_$(corner)),$(PROJECT_DIR)/constraints/$(mode).sdc,$(call clock_report_log,$(mode),$(corner)).rpt,$(filter slow,$(corner))) \
@@ -195,7 +198,7 @@ scan_enable_run = CORNER=$(1) LIB_FILES="$(CHECK_LIBS_$(1))" LEF_FILES="$(CHECK_
 
 .PHONY: scan-enable-timing scan-enable-timing-negative
 
-scan-enable-timing: $(FLOW_BUILD)/views/snipefly_fast.lib
+scan-enable-timing: $(VIEWS_DIR)/snipefly_fast.lib
 	mkdir -p $(DFT_BUILD)/scan_enable
 	status=0; for corner in slow fast; do \
 	    $(MAKE) --no-print-directory scan-enable-corner CORNER=$$corner > $(DFT_BUILD)/scan_enable/$$corner.log 2>&1 || status=1; \
@@ -208,7 +211,7 @@ scan-enable-corner:
 
 # A tester that moves scan_en at 97% of the shift period leaves the tree
 # too little time.
-scan-enable-timing-negative: $(FLOW_BUILD)/views/snipefly_fast.lib
+scan-enable-timing-negative: $(VIEWS_DIR)/snipefly_fast.lib
 	mkdir -p $(DFT_BUILD)/negative
 	$(call expect_fail,scan_enable late input,$(DFT_BUILD)/negative/scan_enable.log,SCAN_ENABLE_PCT=97 $(call scan_enable_run,slow))
 	@grep -q 'setup slack' $(DFT_BUILD)/negative/scan_enable.log

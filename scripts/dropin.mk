@@ -34,7 +34,7 @@ define dropin_expect
 	@echo "PASS check_dropin $(1): the bad input was refused"
 endef
 
-.PHONY: check-dropin check-dropin-negative dropin-reference
+.PHONY: check-dropin check-dropin-layout check-dropin-negative dropin-reference
 
 # --------------------------------------------------------------------------
 #  Check
@@ -48,6 +48,12 @@ check-dropin:
 	status=0; $(DROPIN) --ref-lef $(DROPIN_REF_LEF) --lef $(DROPIN_LEF) \
 	    --ref-placement $(DROPIN_REF_PLACEMENT) --def $(DROPIN_DEF) > $(DROPIN_DIR)/check.log 2>&1 || status=$$?; \
 	grep -v '^pass pin ' $(DROPIN_DIR)/check.log; exit $$status
+
+# The DEF alone, for runs that write no abstract
+check-dropin-layout:
+	mkdir -p $(DROPIN_DIR)
+	status=0; $(DROPIN) --ref-placement $(DROPIN_REF_PLACEMENT) --def $(DROPIN_DEF) > $(DROPIN_DIR)/layout.log 2>&1 \
+	    || status=$$?; cat $(DROPIN_DIR)/layout.log; exit $$status
 
 dropin-reference:
 	$(DROPIN) --write-reference $(DROPIN_REF_PLACEMENT) --def $(DROPIN_REF_DEF)

@@ -9,9 +9,9 @@ FEED_WIDTH  = 15
 FEED_OFFSET = 50
 
 FEED_CORES  = 3
-FEED_CONFIG = signoff/snipefly_feed.toml
+FEED_CONFIG = signoff/snipefly_feed$(if $(filter 1.1 1.2,$(RELEASE)),,_1_3).toml
 FEED_DEF    = build/flow/$(RELEASE_VARIANT)/snipefly.def
-FEED_VIEWS  = signoff/snipefly_views$(if $(filter 1.1,$(RELEASE)),,_1_2).toml
+FEED_VIEWS  = signoff/snipefly_views$(if $(filter 1.1,$(RELEASE)),,$(if $(filter 1.2,$(RELEASE)),_1_2,_1_3)).toml
 FEED_OUT    = build/signoff/ir_feed
 FEED_CASES  = build/signoff/ir_feed_negative
 FEED_POINTS = $(CHECKS_PYTHON) scripts/feed_points.py $(FEED_DEF) \

@@ -8,7 +8,7 @@ include $(PROJECT_DIR)/scripts/checks.mk
 endif
 
 VIEWS_DIR       ?= $(FLOW_BUILD)/views
-VIEWS_CHECK_DIR  = $(FLOW_BUILD)/views_check
+VIEWS_CHECK_DIR  = $(VIEWS_DIR)_check
 VIEWS_NEGATIVE   = $(VIEWS_CHECK_DIR)/negative
 PROVEN_NETLIST  ?= $(FLOW_BUILD)/$(subst -,_,$(subst .,_,$(RELEASE_EQUIV)))/in/snipefly.v
 VIEWS_BUILT      = $(VIEWS_DIR)/snipefly_fast.lib
