@@ -77,7 +77,7 @@ signoff: final-1.3 synth-1.3 release-1.2-sources views
 	$(MAKE) checks scan-enable-timing-negative flow-gate check-floorplan-routed equiv-1.3 \
 	    gate-enable-timing check-dropin ir-feed em-feed || status=1; exit $$status
 
-signoff-record: final-1.3 synth-1.3 release-1.2-sources views
+signoff-record: final-1.3 synth-1.3 release-1.2-sources $(VIEWS_DIR)/snipefly_fast.lib
 	signoff run $(SIGNOFF_CFG) --record -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/full_1_3
 
 # Release 1.2, built from release 1.0's layout through both ECOs, with its

@@ -46,6 +46,7 @@ R26    r26_power.rst                    power       n/a        n/a       n/a    
 R27    r22_metal_eco.rst                classes     +0.133 c   0         +0.065 c   n/a       n/a     n/a
 R28    v02_meet_and_mutants.rst         sign-off    +0.139     0         +0.062     0         0       1,725,667
 R29    r29_power_window.rst             power       +0.139     0         +0.062     n/a       n/a     n/a
+R30    r30_layout_1_3.rst               routed      +0.215     0         +0.098     0         n/a     1,703,198
 =====  ===============================  ==========  =========  ========  =========  ========  ======  ===============
 
 Routed figures are those of the sign-off command's timing and layout
@@ -72,7 +73,9 @@ releases 1.1 and 1.2 again, each in a folder of its own, with the
 project's class report (c), whose slack differs a little from the sign-off
 command's. R28 is the record run of release 1.2 with the bench of V02.
 R29 takes release 1.2's power check and its breakdown over the workload
-window alone, with a measurement configuration of its own.
+window alone, with a measurement configuration of its own. R30 gives the
+trial layouts of release 1.3, a new layout from its own RTL, with the
+figures of its third and kept trial.
 
 The testbench, coverage and mutant runs are recorded apart, in
 ``v01_bench_and_mutants.rst`` and, for release 1.2's bench with both draws

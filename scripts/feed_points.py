@@ -261,7 +261,8 @@ def render(args, target, units, die, vertical, points, space, wide, layer):
         return f"{value / units:.{digits}f}"
 
     command = (f"scripts/feed_points.py {args.def_file} --pitch {args.pitch:g} --width {args.width:g} "
-               f"--offset {args.offset:g} --first {args.nets[0]} --second {args.nets[1]} --views {args.views}")
+               f"--offset {args.offset:g} --first {args.nets[0]} --second {args.nets[1]} --views {args.views}"
+               + (f" --window {args.window[0]} {args.window[1]}" if args.window else ""))
     edge = "lower" if vertical else "left"
     run = (die[2] - die[0]) if vertical else (die[3] - die[1])
     counts = ", ".join(f"{len(points[net])} on {net}" for net in args.nets)
@@ -289,6 +290,8 @@ def render(args, target, units, die, vertical, points, space, wide, layer):
         "",
         "[power]",
     ]
+    if args.window:
+        out += [f'from_ns = "{args.window[0]}"', f'to_ns   = "{args.window[1]}"']
     for net in args.nets:
         out.append(f"sources.{net} = [")
         out += [f'    ["{layer}", {um(x)}, {um(y)}],' for x, y in points[net]]
@@ -308,6 +311,8 @@ def main():
     parser.add_argument("--views", required=True,
                         help="configuration that names the release's design and layout files")
     parser.add_argument("--rules", type=Path, default=Path(os.path.expandvars(RULES)))
+    parser.add_argument("--window", nargs=2, metavar=("FROM", "TO"),
+                        help="the power check's window, as times or figures of the bench")
     parser.add_argument("--out", type=Path)
     parser.add_argument("--check", type=Path, help="compare with this file instead of writing")
     args = parser.parse_args()
