@@ -246,10 +246,16 @@ that needs a test, and low a matter of clarity or margin.
      - medium
      - Release 1.3's RTL is release 1.2's patched copy with the gates
        added (specification, section 8). The release 1.2 testbench, all
-       twelve runs, passes on it unchanged. An equivalence proof between
-       the two RTLs was tried (section 3 of the run record of R30).
+       twelve runs, passes on it unchanged. A proof of release 1.3's
+       synthesized netlist against release 1.2's RTL (``make
+       equiv-rtl-1.2-1.3``) was tried three times, in the checker's
+       replace mode and then from both resets with the gates taken as
+       enables, and ended undecided each time: the measurement buffer's
+       1,536 words rest on the invariant that a word write comes only
+       while the buffer gate is open, which the search did not find.
      - Testbench runs of release 1.3; the equivalence of each netlist
-       with release 1.3's RTL.
+       with release 1.3's RTL. The proof against release 1.2's RTL is
+       open.
    * - P13-04
      - An SRAM clock pin joined to a tap whose capture flops became gated
        would sit below a gate.
@@ -357,7 +363,11 @@ that needs a test, and low a matter of clarity or margin.
      - Up to 31 double-width clock wires leave the centre over the
        crossbar.
      - medium
-     - Judged at global route: no overflow.
+     - The global route of the first layouts closed without overflow, but
+       the incremental routes after the stage's timing repair and after the
+       power recovery left 1 and 7 tracks over capacity (flow gate in a
+       trial run). Both are now followed by a full route, and the detailed
+       routes start from none.
      - The flow gate's global-route overflow.
    * - P13-18
      - The leaf and pad savings were priced on release 1.2's ungated tree.

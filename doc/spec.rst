@@ -969,8 +969,16 @@ with slack, keeping 0.3 ns of setup slack at the slow corner in hand on
 the resizer's estimates. The clock network, the buffers at the ports and
 the hold buffers are held as they are. Resized cells are placed again and
 their nets routed again, and hold is repaired within the same footprints.
-Where the extracted setup slack then reads under 0.1 ns, a setup repair
-round follows in the same way.
+The recovery changes a few thousand nets, and an incremental route of
+them left edges over capacity, so every signal net is then routed again
+in full, globally and in detail. Where the extracted setup slack then
+reads under 0.1 ns, a setup repair round follows, with only its changed
+nets routed again.
+
+The global-route stage ends, as in release 1.0's flow, with a timing
+repair and an incremental route, which left an edge over capacity. In
+release 1.3 the stage's hook (``flow/after_global_route_1_3.tcl``) routes
+every net again in full before the antenna repair.
 
 11.6 Expected savings and costs
 -------------------------------

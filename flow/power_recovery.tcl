@@ -97,9 +97,10 @@ puts $output [format "before  setup %7.3f ns  hold %7.3f ns  limit violators %d 
 puts $output "held    $held cells of the clock network, the ports and hold repair"
 
 # Runs the given repair in an incremental route, places the changed cells
-# with the others locked, and routes the nets whose pins changed or moved
-# again. Returns the count of such nets.
-proc reroute_after {block repair} {
+# with the others locked, and routes again, every signal net when full is
+# 1 and else the nets whose pins changed or moved. Returns the count of
+# nets whose pins changed or moved.
+proc reroute_after {block repair full} {
     set shapes_before [net_shapes $block]
     remove_fillers
     global_route -start_incremental -allow_congestion
@@ -120,15 +121,31 @@ proc reroute_after {block repair} {
     set touched 0
     dict for {name pins} [net_shapes $block] {
         if {[dict exists $shapes_before $name] && [dict get $shapes_before $name] eq $pins} continue
-        set net [$block findNet $name]
-        if {$net ne "NULL" && [set wire [$net getWire]] ne "NULL"} {
+        incr touched
+        if {!$full && [set wire [[$block findNet $name] getWire]] ne "NULL"} {
             odb::dbWire_destroy $wire
         }
-        incr touched
     }
-
     global_route -end_incremental -allow_congestion
+
+    # An incremental route of the few thousand nets that the recovery
+    # changes left edges over capacity, so after it every signal net is
+    # routed again in full, globally and in detail, which takes seconds
+    # here.
+    if {$full} {
+        foreach net [$block getNets] {
+            if {[$net getSigType] in {POWER GROUND}} continue
+            if {[set wire [$net getWire]] ne "NULL"} {
+                odb::dbWire_destroy $wire
+            }
+        }
+        global_route -congestion_iterations 50 -verbose
+    }
     detailed_route -output_drc $::env(REPORTS_DIR)/power_route_drc.rpt -verbose 1
+    for {set round 1} {$round <= $::env(MAX_REPAIR_ANTENNAS_ITER_DRT) && [check_antennas]} {incr round} {
+        repair_antennas
+        detailed_route -output_drc $::env(REPORTS_DIR)/power_route_drc.rpt -verbose 1
+    }
     filler_placement $::env(FILL_CELLS)
     global_connect
     check_placement
@@ -139,7 +156,7 @@ proc reroute_after {block repair} {
 set touched [reroute_after $block {
     repair_timing -recover_power 100 -setup_margin $::setup_margin -skip_cell_moves
     repair_timing -hold -hold_margin 0.02 -match_cell_footprint
-}]
+} 1]
 set state [recovery_state]
 puts $output [format "after   setup %7.3f ns  hold %7.3f ns  limit violators %d  cell area %.0f um2  nets rewired %d" \
     {*}$state $touched]
@@ -149,7 +166,7 @@ if {[lindex $state 0] < $::setup_floor} {
     set touched [reroute_after $block {
         repair_timing -setup -setup_margin $::setup_floor -repair_tns 100 -match_cell_footprint
         repair_timing -hold -hold_margin 0.02 -match_cell_footprint
-    }]
+    } 0]
     puts $output [format "repair  setup %7.3f ns  hold %7.3f ns  limit violators %d  cell area %.0f um2  nets rewired %d" \
         {*}[recovery_state] $touched]
 }

@@ -23,7 +23,8 @@ $(eval $(call content_stamp,r13_floorplan,$(FLOW_SCRIPTS) $(FLOW_DIR)/config_1_3
 $(eval $(call content_stamp,r13_place,$(FLOW_DIR)/scan_stitch.tcl))
 $(eval $(call content_stamp,r13_cts,$(addprefix $(FLOW_DIR)/,clock_tree_1_3.tcl cts.tcl sram_clocks.tcl) \
     $(PROJECT_DIR)/tools/cts.mk))
-$(eval $(call content_stamp,r13_grt,$(addprefix $(FLOW_DIR)/,global_route.tcl fastroute.tcl after_global_route.tcl)))
+$(eval $(call content_stamp,r13_grt,$(addprefix $(FLOW_DIR)/,global_route.tcl fastroute.tcl after_global_route.tcl \
+    after_global_route_1_3.tcl)))
 $(eval $(call content_stamp,r13_eco,$(FLOW_DIR)/eco.tcl $(FLOW_DIR)/parasitics.tcl))
 $(eval $(call content_stamp,r13_power,$(FLOW_DIR)/power_recovery.tcl $(FLOW_DIR)/parasitics.tcl))
 
