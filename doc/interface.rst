@@ -266,8 +266,10 @@ write to either ``COEF_BUSY`` or ``COEF_SPAN`` clears both. Writing 1 to a stick
 ``IRQ_ENABLE``. Entries j = 48 to 63 of each order table read 0 and ignore
 writes.
 
-``ID.REVISION`` reads 2 in release 1.2 and 1 in release 1.1; release 1.0
-lists no such field and reads 0 there. ``STATUS.CLIPPED`` is set, and
+``ID.REVISION`` reads 2 in releases 1.2 and 1.3 and 1 in release 1.1;
+release 1.0 lists no such field and reads 0 there. Release 1.3 changes only
+the layout and the clocking inside the block, so firmware cannot tell it
+from release 1.2 and needs not. ``STATUS.CLIPPED`` is set, and
 ``CLIP_COUNT`` counts, as section 3.1 defines: one count for each clipped
 output, up to G in one cycle. Both follow the output's saturation by two ``clk`` cycles, so a
 register read that is requested after the scan's last delta word has left

@@ -19,3 +19,23 @@ snipefly,setup_slack_ns,0.138829
 snipefly,synth_cells,94113
 snipefly,timed_endpoints,52710
 snipefly,wire_length_um,7.68367e+06
+snipefly-1.3,bench_coef_busy_pct,100
+snipefly-1.3,bench_drain_cycles,2955
+snipefly-1.3,bench_groups,4
+snipefly-1.3,bench_panel_err_lsb,0
+snipefly-1.3,bench_workload_from_ns,325953
+snipefly-1.3,bench_workload_to_ns,437457
+snipefly-1.3,cell_area_um2,1.70298e+06
+snipefly-1.3,core_area_um2,6.0154e+06
+snipefly-1.3,die_area_um2,6.31605e+06
+snipefly-1.3,drain_over_decode_cycles,75
+snipefly-1.3,excepted_endpoints,352
+snipefly-1.3,exceptions,15
+snipefly-1.3,hold_slack_ns,0.095859
+snipefly-1.3,max_delays_ns,7.692
+snipefly-1.3,period_ns,7.692
+snipefly-1.3,power_mw,146.288
+snipefly-1.3,setup_slack_ns,0.164634
+snipefly-1.3,synth_cells,93877
+snipefly-1.3,timed_endpoints,52662
+snipefly-1.3,wire_length_um,7.6463e+06
