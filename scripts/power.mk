@@ -9,6 +9,10 @@ POWER_SIGNOFF ?= build/signoff/full
 POWER_OUT     ?= build/power
 POWER_DIR      = $(PROJECT_DIR)/scripts/power
 POWER_PYTHON  ?= python3
+
+# The what-if sessions resize release 1.2's pads, hubs and leaf inverters
+# to the cells that release 1.3 has, so they run on release 1.2 alone.
+POWER_WHATIF  ?= 1
 POWER_STA      = openroad -exit -no_init -threads 2
 
 POWER_LIB_typ  = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
@@ -59,10 +63,12 @@ power-breakdown: $(POWER_INPUTS) $(POWER_LIBS)
 	$(call power_session,clock_pin_check.tcl,clock_pin_check,$(POWER_OUT)/typ_no_default_clk.lib $(POWER_MACRO))
 
 	$(call power_script,enables.py $(POWER_SIGNOFF_OPTIONS),enables)
+ifeq ($(POWER_WHATIF),1)
 	$(call power_script,resize_lists.py --out $(POWER_OUT),resize_lists)
 	$(call power_session,whatif.tcl,whatif_power,$(POWER_LIB_typ) $(POWER_MACRO),CORNER=typ_1p20V_25C MEASURE=power)
 	$(call power_session,whatif.tcl,whatif_slow,$(POWER_LIB_slow) $(POWER_SRAM_slow),CORNER=slow_1p08V_125C MEASURE=timing)
 	$(call power_session,whatif.tcl,whatif_fast,$(POWER_LIB_fast) $(POWER_SRAM_fast),CORNER=fast_1p32V_m40C MEASURE=timing)
+endif
 
 	$(call power_script,clock_loads.py --signoff $(POWER_SIGNOFF) --out $(POWER_OUT),clock_loads)
 	$(call power_script,tree_share.py $(POWER_SIGNOFF_OPTIONS),tree_share)
@@ -78,6 +84,10 @@ power-breakdown: $(POWER_INPUTS) $(POWER_LIBS)
 	@$(call power_quote,^TOTAL sign-off table,breakdown,1)
 	@$(call power_quote,^PART,breakdown,9)
 	@$(call power_quote,^FLOPS,clock_pin_check,1)
+ifeq ($(POWER_WHATIF),1)
 	@$(call power_quote,^Total,whatif_power,4)
 	@$(call power_quote,^MEASURE\|^FLOPS,whatif_slow,8)
 	@$(call power_quote,^MEASURE,whatif_fast,4)
+else
+	@echo "not run: the what-if sessions, which resize release 1.2's pads, hubs and leaf inverters (POWER_WHATIF=0)"
+endif
