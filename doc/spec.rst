@@ -1005,6 +1005,10 @@ Release 1.3 should thus draw about 50 mW over the whole run and about
 190.9 mW). The window figure leaves little margin, since 48 mW of it is
 SRAM access, which no clock change reduces.
 
+Measured on the final layout, release 1.3 draws 44.7 mW over the whole
+run and 146.3 mW over the window (runs R32 and R33), 37.8 and 44.7 mW less
+than release 1.2, all of it in the clock network.
+
 The costs are 23 gate cells, about 1.2 ns less for each enable path, and
 more taps, each with fewer registers (about 560 taps against release
 1.2's 414, run R26). The

@@ -47,6 +47,8 @@ R27    r22_metal_eco.rst                classes     +0.133 c   0         +0.065 
 R28    v02_meet_and_mutants.rst         sign-off    +0.139     0         +0.062     0         0       1,725,667
 R29    r29_power_window.rst             power       +0.139     0         +0.062     n/a       n/a     n/a
 R30    r30_layout_1_3.rst               routed      +0.215     0         +0.098     0         n/a     1,703,198
+R32    r32_record_1_3.rst               sign-off    +0.165     0         +0.096     0 / 0     0       1,702,976
+R33    r33_power_1_3.rst                power       +0.165     0         +0.096     n/a       n/a     n/a
 =====  ===============================  ==========  =========  ========  =========  ========  ======  ===============
 
 Routed figures are those of the sign-off command's timing and layout
@@ -75,7 +77,11 @@ command's. R28 is the record run of release 1.2 with the bench of V02.
 R29 takes release 1.2's power check and its breakdown over the workload
 window alone, with a measurement configuration of its own. R30 gives the
 trial layouts of release 1.3, a new layout from its own RTL, with the
-figures of its third and kept trial.
+figures of its third trial; the fourth, with full routes after the
+incremental ones, is the layout that R32 records and R33 splits the power
+of, over the whole run and over the window. The locked testbench's runs,
+mutants and coverage on release 1.3 are recorded in
+``v03_bench_1_3.rst``.
 
 The testbench, coverage and mutant runs are recorded apart, in
 ``v01_bench_and_mutants.rst`` and, for release 1.2's bench with both draws
