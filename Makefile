@@ -72,10 +72,10 @@ early-1.0: $(FLOW_BUILD)/placed.def
 # The release compares its figures with runs/signoff.csv, which only a run
 # of its own may write.
 .PHONY: signoff-record signoff-1.2 signoff-record-1.2 signoff-1.2-checks signoff-1.1 signoff-1.0
-signoff: final-1.3 synth-1.3 release-1.2-sources views
+signoff: final-1.3 synth-1.3 release-1.2-sources $(VIEWS_DIR)/snipefly_fast.lib
 	signoff run $(SIGNOFF_CFG) --release -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/full_1_3; status=$$?; \
-	$(MAKE) checks scan-enable-timing-negative flow-gate check-floorplan-routed equiv-1.3 \
-	    gate-enable-timing check-dropin ir-feed em-feed || status=1; exit $$status
+	$(MAKE) -k views-check views-check-negative checks scan-enable-timing-negative flow-gate check-floorplan-routed \
+	    equiv-1.3 gate-enable-timing check-dropin ir-feed em-feed || status=1; exit $$status
 
 signoff-record: final-1.3 synth-1.3 release-1.2-sources $(VIEWS_DIR)/snipefly_fast.lib
 	signoff run $(SIGNOFF_CFG) --record -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/full_1_3
