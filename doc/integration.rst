@@ -12,7 +12,9 @@ Snipefly-TDEC integration notes
 
 The block is a flat IHP SG13G2 hard macro of 2,631.36 x 2,400.3 um. It is
 handed over as the views below, all built by ``make views`` from a clean
-checkout into ``build/flow/views/``. Every figure in these notes names the
+checkout, into ``build/flow/views_1_3/`` for release 1.3 (section 10) and
+into ``build/flow/views/`` for release 1.2 with ``RELEASE=1.2``. Sections
+1 to 9 give release 1.2's figures. Every figure in these notes names the
 run that gave it. Release 1.1 is release 1.0's layout (runs R11 and R12)
 after the functional ECO of run R17, release 1.2 is release 1.1's layout
 after the metal-only ECO of run R22, and the views are those of release
@@ -551,3 +553,86 @@ Cell                    Placed     Used in release 1.2  Left
 The used spares keep their names. Clusters c30 and c43 have no flop left,
 and c30 keeps one inverter, one NAND2 and two NOR2 gates. Tie cells whose
 nets lost every load keep their place and their net, which has no wire.
+
+10. Release 1.3
+===============
+
+Release 1.3 replaces release 1.2 at the chip. It is a new layout of the
+same function, register map and ``ID`` value, with 28 clock gates where
+release 1.2 has five, and it draws 146.3 mW over the sustained workload's
+decode window against release 1.2's 190.9 mW, and 44.7 mW averaged over
+the whole workload run against 82.6 mW (runs R29, R32 and R33). Its views
+are built by ``make views`` into ``build/flow/views_1_3/`` (section 1
+names them), and release 1.2's stay in ``build/flow/views/`` when built
+with ``RELEASE=1.2``.
+
+10.1 What stays
+---------------
+
+The items below are release 1.2's, byte for byte in the abstract and the
+DEF, as ``make check-dropin`` holds them (``scripts/check_dropin.py``
+against ``release/1.2/snipefly.lef`` and ``release/1.2/dropin_reference.txt``).
+
+* The outline, 2,631.36 x 2,400.30 um, and the core.
+* Every pin: name, direction, use, layer and shapes, on the same edges.
+* The eleven SRAMs, at the same places and orientations.
+* The supply grid from Metal1 to TopMetal1, and the 102 TopMetal1 pin
+  shapes of each rail on which the chip's feed points land, so section 3.1
+  holds unchanged.
+* The port budgets of section 4.1, the resets, the feed-through and the
+  firmware rules of sections 5, 6 and 8.
+
+The abstract's cover obstructions are the same, and the antenna figures
+of 425 of its 430 pins differ, since the wires inside changed. The chip's
+antenna check must read release 1.3's abstract.
+
+10.2 What changes
+-----------------
+
+The items below change, and the chip must take them from release 1.3's
+views.
+
+=================================  =====================  =====================
+Item                               Release 1.2            Release 1.3
+=================================  =====================  =====================
+``clk`` latency, slow, sign-off    1.760 ns               1.956 ns
+``clk`` skew, slow, sign-off       0.194 ns               0.201 ns
+Power, decode window, typical      190.9 mW               146.3 mW
+Power, whole workload run          82.6 mW                44.7 mW
+Supply current per rail, window    159 mA                 122 mA
+Static IR drop, all pins           0.17%, whole run       0.24% (2.82 mV), window
+Spare cells                        670 left (section 9)   none
+Scan chains                        8, see section 7       8, see below
+=================================  =====================  =====================
+
+The clock arrives about 0.2 ns later than in release 1.2, so the chip's
+clock balance must be redone with release 1.3's timing views. The own
+clock report on the extracted layout gives the figures below (run R34).
+
+===========  ======  =======================  =========  ========
+Clock        Corner  Min / mean / max (ns)    Skew (ns)  Levels
+===========  ======  =======================  =========  ========
+``clk``      slow    1.966 / 2.081 / 2.201    0.235      15
+``clk``      fast    0.821 / 0.874 / 0.937    0.116      15
+``reg_clk``  slow    0.548 / 0.551 / 0.554    0.006      8
+``reg_clk``  fast    0.226 / 0.234 / 0.237    0.010      8
+===========  ======  =======================  =========  ========
+
+The slow corner's latest arrival misses the block's target of 2.0 ns
+(runs R34 and R35). Each SRAM clock pin leads its capture flops by 0.417
+to 0.575 ns at the slow corner, inside the block.
+
+Release 1.3 was laid out from its RTL, not from release 1.2's layout, so
+it carries none of release 1.2's spare cells, and a later change can't be
+made in the metal layers alone. Its eight chains were stitched by
+location after placement (the flow's ``scan_chains.rpt``), seven of 1,656
+or 1,657 ``clk`` flops and one of 96 ``reg_clk`` flops, with the same
+ports as in section 7. All 28 gates pass the clock while ``scan_en`` is
+high, so the test rules of section 7 hold.
+
+The sign-off command takes release 1.3's power, and with it the static IR
+drop, over the decode window, which is the block's heaviest sustained
+load. The chip's grid should be sized for the window's current. Fed only at the chip's
+straps of section 3.1, release 1.3 drops 0.236% on ``VDD`` and 0.214% on
+``VSS`` at the window's power, and its worst segment carries 50.3% of its
+DC electromigration limit (run R34).

@@ -49,6 +49,8 @@ R29    r29_power_window.rst             power       +0.139     0         +0.062 
 R30    r30_layout_1_3.rst               routed      +0.215     0         +0.098     0         n/a     1,703,198
 R32    r32_record_1_3.rst               sign-off    +0.165     0         +0.096     0 / 0     0       1,702,976
 R33    r33_power_1_3.rst                power       +0.165     0         +0.096     n/a       n/a     n/a
+R34    r34_release_1_3.rst              release     +0.165     0         +0.096     0 / 0     0       1,702,976
+R35    r35_insertion_1_3.rst            clock tree  n/a        n/a       n/a        n/a       n/a     n/a
 =====  ===============================  ==========  =========  ========  =========  ========  ======  ===============
 
 Routed figures are those of the sign-off command's timing and layout
@@ -79,9 +81,10 @@ window alone, with a measurement configuration of its own. R30 gives the
 trial layouts of release 1.3, a new layout from its own RTL, with the
 figures of its third trial; the fourth, with full routes after the
 incremental ones, is the layout that R32 records and R33 splits the power
-of, over the whole run and over the window. The locked testbench's runs,
-mutants and coverage on release 1.3 are recorded in
-``v03_bench_1_3.rst``.
+of, over the whole run and over the window. R34 builds and signs off release 1.3
+from a clean checkout, and R35 gives the clock insertion that it misses,
+with two trials of the clock stage. The locked testbench's runs, mutants
+and coverage on release 1.3 are recorded in ``v03_bench_1_3.rst``.
 
 The testbench, coverage and mutant runs are recorded apart, in
 ``v01_bench_and_mutants.rst`` and, for release 1.2's bench with both draws

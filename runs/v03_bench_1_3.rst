@@ -91,8 +91,9 @@ in the gated clock of its two write-data registers, which feed no
 sequencer input. The proof of mutant 106 was run again on release 1.3's
 RTL (``make mutant-equiv-106 MUTANT_RTL=release/1.3/rtl``) on a loaded
 machine, with two threads and 900 s, and ended undecided after 622 s of
-search, so release 1.3's answer for it rests on the proof of release
-1.2's identical sequencer.
+search, and a second try with three threads and 1,800 s ended undecided
+after 1,148 s. Release 1.3's answer for it thus rests on the proof of
+release 1.2's identical sequencer.
 
 4. Collision tests
 ==================
