@@ -95,6 +95,7 @@ equiv-rtl-1.2-1.3: $(R13_SYNTH_NETLIST) release-1.2-sources
 	    "mode: reset" \
 	    "reset: {rst_n: 0, reg_rst_n: 0}" \
 	    "reset_cycles: 4" \
+	    "unset_registers: chosen_after_reset" \
 	    "clock_gates: as_enables" \
 	    "constants: {scan_en: 0}" \
 	    "golden_x: free" \
