@@ -269,10 +269,13 @@ that needs a test, and low a matter of clarity or margin.
      - ``buf_8`` hubs and fuller centre hubs could push insertion over
        2.0 ns, which the balance cannot take back.
      - high
-     - Measured on the first layout: 1.859 ns at the slow corner, within
-       the limit with ``buf_8`` hubs.
-     - Sign-off ``clocks``; the project's clock report on extracted
-       parasitics.
+     - Found so. The sign-off command's mean latency was 1.859 ns on the
+       first layout, but the project's clock report on the released layout
+       put the latest register at 2.201 ns. Trials with ``buf_16`` hubs and
+       then fuller centre hubs gave 2.049 and 2.021 ns (run R35), and the
+       miss stays listed.
+     - The project's clock report on extracted parasitics (run R34);
+       sign-off ``clocks``.
    * - P13-06
      - The balance constants were fitted on release 1.0's tree, so the
        skew of the new tree is not known until extracted.

@@ -958,7 +958,9 @@ changes below.
 The balance of section 3.5.3 runs again on the new tree. Insertion must
 stay within 2.0 ns and skew within 0.3 ns at the slow corner on extracted
 parasitics. The SRAM capture registers stay free, so every SRAM clock pin
-joins a free tap.
+joins a free tap. The released layout keeps skew at 0.235 ns but its
+latest register arrives at 2.201 ns, which misses the insertion target
+(runs R34 and R35).
 
 11.5 Logic power
 ----------------
