@@ -47,6 +47,7 @@ R27    r22_metal_eco.rst                classes     +0.133 c   0         +0.065 
 R28    v02_meet_and_mutants.rst         sign-off    +0.139     0         +0.062     0         0       1,725,667
 R29    r29_power_window.rst             power       +0.139     0         +0.062     n/a       n/a     n/a
 R30    r30_layout_1_3.rst               routed      +0.215     0         +0.098     0         n/a     1,703,198
+R31    r31_full_drc_1_3.rst             extra DRC   n/a        n/a       n/a        n/a       0 8/9   n/a
 R32    r32_record_1_3.rst               sign-off    +0.165     0         +0.096     0 / 0     0       1,702,976
 R33    r33_power_1_3.rst                power       +0.165     0         +0.096     n/a       n/a     n/a
 R34    r34_release_1_3.rst              release     +0.165     0         +0.096     0 / 0     0       1,702,976
@@ -81,7 +82,8 @@ window alone, with a measurement configuration of its own. R30 gives the
 trial layouts of release 1.3, a new layout from its own RTL, with the
 figures of its third trial; the fourth, with full routes after the
 incremental ones, is the layout that R32 records and R33 splits the power
-of, over the whole run and over the window. R34 builds and signs off release 1.3
+of, over the whole run and over the window. R31 runs the extra rules on release 1.3's GDS, whose LU.c part did not
+finish. R34 builds and signs off release 1.3
 from a clean checkout, and R35 gives the clock insertion that it misses,
 with two trials of the clock stage. The locked testbench's runs, mutants
 and coverage on release 1.3 are recorded in ``v03_bench_1_3.rst``.
