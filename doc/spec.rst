@@ -962,6 +962,55 @@ joins a free tap. The released layout keeps skew at 0.235 ns but its
 latest register arrives at 2.201 ns, which misses the insertion target
 (runs R34 and R35).
 
+11.4.1 Latency budget of release 1.3
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The budget below is read from release 1.3's final layout at the slow
+corner on its extracted parasitics (run R34, ``make clock-budget``,
+``scripts/clock_budget.tcl``). Each stage's cell delay runs from its input
+to its output, and its wire delay from its output to the next stage's
+input. The first path leads to the latest ``clk`` register
+(``u_sequencer.c2_step[1]``, 2.201 ns), which lies on a free branch. The
+second leads to the register that is earliest once the balance pads are
+taken out (``u_regs.gen_order[114].value[1]``, 1.295 ns without its
+pads), on the branch of ``gen_order_gate[2]``.
+
+=========================  ========  ====================  ==========  ==========  ==========  ==========
+Stage                      Cell      Load                  Latest      Latest      Earliest    Earliest
+                                                           cell (ns)   wire (ns)   cell (ns)   wire (ns)
+=========================  ========  ====================  ==========  ==========  ==========  ==========
+Port to root               n/a       40 um                 0.000       0.029       0.000       0.029
+Root                       buf_16    610 um                0.141       0.019       0.141       0.019
+Trunk repeater             buf_16    4 hubs, 611 um        0.159       0.026       0.159       0.025
+Centre hub                 buf_16    8 heads               0.214       0.029       0.174       0.034
+Head                       buf_8 /   1,460 um / 2 um       0.311       0.023       0.205       0.000
+                           slgcp_1
+Repeater                   buf_16    607 um                0.218       0.019       n/a         n/a
+Hub                        buf_8     1,166 um / 714 um     0.239       0.024       0.203       0.019
+Repeater                   buf_16    524 um                0.194       0.012       n/a         n/a
+Hub                        buf_8     1,071 um / 36 um      0.218       0.008       0.161       0.001
+Pads                       buf_1     1 / 7                 0.189       0.001       0.719       0.002
+Tap                        buf_8     2 registers / leaves  0.128       0.000       0.125       0.000
+**Arrival**                                                **2.201**               **2.015**
+=========================  ========  ====================  ==========  ==========  ==========  ==========
+
+The head of the latest path is the free branch's first hub, and that of
+the earliest path is the gate. The wires add 0.18 ns to the latest path
+and the cells 2.02 ns. Three stages set the 2.201 ns:
+
+* The free branch runs through three ``buf_8`` hubs and two repeaters
+  below its centre hub (1.27 ns), where a gated branch runs through the
+  gate and two hubs (0.57 ns before pads). Each of the three hubs drives
+  over 1,000 um of wire to four loads, at 0.22 to 0.31 ns.
+* The centre hub drives eight heads over 1,940 um of wire (0.21 ns).
+* The balance put one pad (0.19 ns) on the latest tap, whose arrival it
+  had estimated too early. The pad's delay is twice its count of
+  0.105 ns, because it takes the slow edge of the hub above it.
+
+Below the centre the taps' inputs, without their pads, spread from
+1.16 ns (``gen_order_gate[0]``) to 1.90 ns (the west free branch). The
+balance fills that spread with 1,955 ``buf_1`` pads.
+
 11.5 Logic power
 ----------------
 

@@ -19,8 +19,9 @@ ECO_LOGS    = $(ORFS_WORK)/logs/ihp-sg13g2/snipefly/$(ECO_VARIANT)
 ECO_BUILD   = $(FLOW_BUILD)/release_1_1
 
 # The release whose layout the views, the timing classes, the pictures and
-# the project's checks read: 1.3 unless RELEASE names 1.1 or 1.2. Release
-# 1.3's layout steps leave one log, which joins those of its routing stages.
+# the project's checks read: 1.3 unless RELEASE names 1.1, 1.2 or 1.3.1.
+# The layout steps of releases 1.3 and 1.3.1 leave one log, which joins
+# those of their routing stages.
 RELEASE ?= 1.3
 ifeq ($(RELEASE),1.1)
 RELEASE_VARIANT = $(ECO_VARIANT)
@@ -32,12 +33,19 @@ RELEASE_VARIANT = $(METAL_VARIANT)
 RELEASE_DIR     = $(METAL_BUILD)
 RELEASE_STAGE   = eco_metal
 RELEASE_EQUIV   = equiv-1.2
+else ifeq ($(RELEASE),1.3.1)
+RELEASE_VARIANT = release_1_3_1
+RELEASE_DIR     = $(FLOW_BUILD)/release_1_3_1
+RELEASE_STAGE   = layout
+RELEASE_EQUIV   = equiv-1.3.1
 else
 RELEASE_VARIANT = release_1_3
 RELEASE_DIR     = $(FLOW_BUILD)/release_1_3
 RELEASE_STAGE   = layout
 RELEASE_EQUIV   = equiv-1.3
 endif
+# Suffix of the folders of a new layout's views, checks and sign-off runs
+RELEASE_SUFFIX  = $(if $(filter 1.3,$(RELEASE)),_1_3,$(if $(filter 1.3.1,$(RELEASE)),_1_3_1,))
 RELEASE_REPORTS = $(ORFS_WORK)/reports/ihp-sg13g2/snipefly/$(RELEASE_VARIANT)
 RELEASE_LOGS    = $(ORFS_WORK)/logs/ihp-sg13g2/snipefly/$(RELEASE_VARIANT)
 FLOW_SCRIPTS = $(addprefix $(FLOW_DIR)/,config.mk geometry.tcl floorplan.tcl tracks.tcl pins.tcl \
@@ -277,7 +285,7 @@ $(METAL_BUILD)/changed_small.png: $(METAL_BUILD)/layers.txt $(PROJECT_DIR)/scrip
 #  Hand-off views
 # --------------------------------------------------------------------------
 
-VIEWS_DIR = $(FLOW_BUILD)/views$(if $(filter 1.3,$(RELEASE)),_1_3,)
+VIEWS_DIR = $(FLOW_BUILD)/views$(RELEASE_SUFFIX)
 
 # $(1) view, $(2) corners loaded
 define write_view

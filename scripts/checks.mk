@@ -7,9 +7,9 @@ include $(PROJECT_DIR)/tools/checks_tools.mk
 
 CHECKS_DIR    = $(PROJECT_DIR)/scripts
 DFT_BUILD     = $(PROJECT_DIR)/build/dft
-# Release 1.3 is laid out in a flow variant of its own; the earlier
-# releases start from release 1.0's.
-CHECK_VARIANT = $(if $(filter 1.3,$(RELEASE)),release_1_3,base)
+# Releases 1.3 and 1.3.1 are laid out in flow variants of their own; the
+# earlier releases start from release 1.0's.
+CHECK_VARIANT = $(if $(RELEASE_SUFFIX),$(RELEASE_VARIANT),base)
 FLOW_RESULTS  = $(FLOW_BUILD)/orfs/results/ihp-sg13g2/snipefly/$(CHECK_VARIANT)
 CHECKS_PYTHON ?= python3
 LAYOUT_PYTHON ?= $(PYTHON_EXE)
@@ -26,7 +26,7 @@ CHECK_LIBS_fast = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
 # Final views, and the layout as placed
 FINAL_DEF  ?= $(RELEASE_DIR)/snipefly.def
 FINAL_GDS  ?= $(RELEASE_DIR)/snipefly.gds
-PLACED_DEF ?= $(if $(filter 1.3,$(RELEASE)),$(FLOW_BUILD)/release_1_3/placed.def,$(FLOW_BUILD)/placed.def)
+PLACED_DEF ?= $(if $(RELEASE_SUFFIX),$(RELEASE_DIR)/placed.def,$(FLOW_BUILD)/placed.def)
 
 # Runs a check on a bad input and passes only if the check fails.
 # $(1) name, $(2) log, $(3) command
@@ -53,7 +53,7 @@ checks-negative: scan-stitch-negative scan-shift-negative em-check-negative \
 SCAN_ODB     ?= $(FLOW_RESULTS)/3_3_place_gp.odb
 SCAN_SDC     ?= $(FLOW_RESULTS)/2_floorplan.sdc
 SCAN_NETLIST ?= $(RELEASE_DIR)/snipefly.v
-SCAN_CHAINS  ?= $(FLOW_BUILD)/orfs/reports/ihp-sg13g2/snipefly/$(if $(filter 1.3,$(RELEASE)),release_1_3,release_1_1)/scan_chains.rpt
+SCAN_CHAINS  ?= $(FLOW_BUILD)/orfs/reports/ihp-sg13g2/snipefly/$(if $(RELEASE_SUFFIX),$(RELEASE_VARIANT),release_1_1)/scan_chains.rpt
 
 SCAN_NETLIST_RUN = PLATFORM_DIR=$(PLATFORM_DIR) LIB_FILES="$(CHECK_LIBS_slow)" \
     ODB_FILE=$(SCAN_ODB) SDC_FILE=$(SCAN_SDC) STITCH_TCL=$(PROJECT_DIR)/flow/scan_stitch.tcl \
@@ -99,7 +99,7 @@ scan-stitch-negative: $(SCAN_ODB)
 # The currents are those of the sign-off's static IR analysis, on the DEF
 # that it read.
 EM_DEF    ?= $(FINAL_DEF)
-EM_IR_DIR ?= $(PROJECT_DIR)/build/signoff/full$(if $(filter 1.3,$(RELEASE)),_1_3,)/ir
+EM_IR_DIR ?= $(PROJECT_DIR)/build/signoff/full$(RELEASE_SUFFIX)/ir
 EM_CASES   = $(DFT_BUILD)/em/cases
 
 EM_CHECK = $(CHECKS_PYTHON) $(CHECKS_DIR)/em_check.py --lef $(CHECK_TECH_LEF)
@@ -170,6 +170,25 @@ clock-report: $(VIEWS_DIR)/snipefly_fast.lib
 	    grep -h '^PASS\|^FAIL' $(call clock_report_log,$(mode),$(corner)).log || tail -3 $(call clock_report_log,$(mode),$(corner)).log;))
 	@for log in $(foreach mode,func shift,$(foreach corner,slow fast,$(call clock_report_log,$(mode),$(corner)).log)); do \
 	    grep -q '^PASS' $$log || { echo "FAIL clock-report: see $$log"; exit 1; }; done
+
+# Cell and wire delay of each stage on the paths to the latest clk
+# register and to the earliest before its pads, at the slow corner on the
+# extracted wires (specification, section 11.4). The negative target must
+# fail without the extracted wires.
+clock_budget_run = CORNER=slow LIB_FILES="$(CHECK_LIBS_slow)" LEF_FILES="$(CHECK_LEFS)" DEF_FILE=$(CLOCK_DEF) \
+    SDC_FILE=$(CLOCK_SDC) SPEF_FILE="$(1)" REPORT_FILE=$(2) $(CHECKS_PNR) $(CHECKS_DIR)/clock_budget.tcl
+
+.PHONY: clock-budget clock-budget-negative
+clock-budget: $(VIEWS_DIR)/snipefly_fast.lib
+	mkdir -p $(DFT_BUILD)/clock
+	$(call clock_budget_run,$(CLOCK_SPEF_slow),$(DFT_BUILD)/clock/budget_slow.rpt) > $(DFT_BUILD)/clock/budget_slow.log 2>&1 \
+	    || { tail -5 $(DFT_BUILD)/clock/budget_slow.log; exit 1; }
+	cat $(DFT_BUILD)/clock/budget_slow.rpt
+
+clock-budget-negative: $(CLOCK_DEF)
+	mkdir -p $(DFT_BUILD)/negative
+	$(call expect_fail,clock_budget no SPEF,$(DFT_BUILD)/negative/budget.log,$(call clock_budget_run,$(DFT_BUILD)/negative/missing.spef,$(DFT_BUILD)/negative/budget.rpt))
+	@grep -q 'no SPEF file' $(DFT_BUILD)/negative/budget.log
 
 # The placed layout has ideal clocks, so every figure is zero.
 clock-report-placed: $(PLACED_DEF)

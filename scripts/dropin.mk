@@ -8,10 +8,10 @@ DROPIN_REF_LEF       = release/1.2/snipefly.lef
 DROPIN_REF_PLACEMENT = release/1.2/dropin_reference.txt
 DROPIN_REF_DEF       = build/flow/release_1_2/snipefly.def
 
-DROPIN_LEF ?= build/flow/views_1_3/snipefly.lef
-DROPIN_DEF ?= build/flow/release_1_3/snipefly.def
+DROPIN_LEF ?= build/flow/views$(RELEASE_SUFFIX)/snipefly.lef
+DROPIN_DEF ?= build/flow/$(RELEASE_VARIANT)/snipefly.def
 
-DROPIN_DIR      = build/dropin
+DROPIN_DIR      = build/dropin$(if $(filter 1.3.1,$(RELEASE)),_1_3_1,)
 DROPIN_NEGATIVE = $(DROPIN_DIR)/negative
 DROPIN          = $(CHECKS_PYTHON) scripts/check_dropin.py
 comma          := ,

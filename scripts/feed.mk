@@ -9,13 +9,14 @@ FEED_WIDTH  = 15
 FEED_OFFSET = 50
 
 FEED_CORES  = 3
-FEED_CONFIG = signoff/snipefly_feed$(if $(filter 1.1 1.2,$(RELEASE)),,_1_3).toml
+FEED_CONFIG = signoff/snipefly_feed$(RELEASE_SUFFIX).toml
 FEED_DEF    = build/flow/$(RELEASE_VARIANT)/snipefly.def
-FEED_VIEWS  = signoff/snipefly_views$(if $(filter 1.1,$(RELEASE)),,$(if $(filter 1.2,$(RELEASE)),_1_2,_1_3)).toml
-FEED_OUT    = build/signoff/ir_feed$(if $(filter 1.1 1.2,$(RELEASE)),,_1_3)
-FEED_CASES  = build/signoff/ir_feed_negative$(if $(filter 1.1 1.2,$(RELEASE)),,_1_3)
-# Release 1.3 takes its power over the workload window, as it signs off.
-FEED_WINDOW = $(if $(filter 1.1 1.2,$(RELEASE)),,--window workload_from_ns workload_to_ns)
+FEED_VIEWS  = signoff/snipefly_views$(if $(filter 1.1,$(RELEASE)),,$(if $(filter 1.2,$(RELEASE)),_1_2,$(RELEASE_SUFFIX))).toml
+FEED_OUT    = build/signoff/ir_feed$(RELEASE_SUFFIX)
+FEED_CASES  = build/signoff/ir_feed_negative$(RELEASE_SUFFIX)
+# Releases 1.3 and 1.3.1 take their power over the workload window, as they
+# sign off.
+FEED_WINDOW = $(if $(RELEASE_SUFFIX),--window workload_from_ns workload_to_ns,)
 FEED_POINTS = $(CHECKS_PYTHON) scripts/feed_points.py $(FEED_DEF) \
     --pitch $(FEED_PITCH) --width $(FEED_WIDTH) --offset $(FEED_OFFSET) --views $(FEED_VIEWS) $(FEED_WINDOW)
 

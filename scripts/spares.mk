@@ -2,14 +2,16 @@
 #  spares.mk : spare cell trial, reach check and picture
 # ==========================================================================
 
-SPARES_BUILD  = $(FLOW_BUILD)/spares
+SPARES_BUILD  = $(FLOW_BUILD)/spares$(RELEASE_SUFFIX)
 SPARES_WORK   = $(SPARES_BUILD)/orfs
 SPARES_INPUT  = $(SPARES_WORK)/results/ihp-sg13g2/snipefly/base
 
-# The routed database of release 1.0 for the trial, and release 1.1's
-# layout, which the ECO gave its spares, for the check
-SPARES_BASE ?= $(ORFS_RESULTS)
-SPARES_DEF  ?= $(RELEASE_DIR)/snipefly.def
+# The routed database of release 1.0 for the trial, and the layout of the
+# release for the check: release 1.1's ECO placed its spares, and release
+# 1.3.1's clock stage its own
+SPARES_BASE   ?= $(ORFS_RESULTS)
+SPARES_DEF    ?= $(RELEASE_DIR)/snipefly.def
+SPARES_REPORT ?= $(if $(filter 1.3.1,$(RELEASE)),$(RELEASE_REPORTS),$(ECO_REPORTS))/spares.rpt
 
 SPARE_REACH     = 300
 SPARE_MIN_COUNT = 940
@@ -81,8 +83,9 @@ $(SPARES_BUILD)/spares_small.png: $(SPARES_BUILD)/spares.png
 #  Cluster table
 # --------------------------------------------------------------------------
 
-# The table of section 9 of the integration notes, from the ECO's report
+# The tables of the integration notes, from the report of the stage that
+# placed the spares
 spares-table: $(RELEASE_DIR)/snipefly.gds
 	mkdir -p $(SPARES_BUILD)
-	$(CHECKS_PYTHON) $(CHECKS_DIR)/spares_table.py $(ECO_REPORTS)/spares.rpt > $(SPARES_BUILD)/clusters.rst
+	$(CHECKS_PYTHON) $(CHECKS_DIR)/spares_table.py $(SPARES_REPORT) > $(SPARES_BUILD)/clusters.rst
 	wc -l $(SPARES_BUILD)/clusters.rst
