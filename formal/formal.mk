@@ -1,5 +1,5 @@
 # ==========================================================================
-#  formal.mk : formal proofs of the sequencer
+#  formal.mk : formal proofs of the sequencer and the buffer gate
 # ==========================================================================
 
 ifndef FORMAL_MK
@@ -112,5 +112,114 @@ formal-mutant23-negative:
 	    || { echo "FAIL formal-mutant23-negative: no failed output assertion on the head copy"; exit 1; }
 	@grep -h 'failed assertion\|DONE' $(MUTANT23_QUEUE)/pdr.log $(MUTANT23_HEAD)/pdr.log
 	@echo "PASS formal-mutant23-negative: both bad inputs were refused"
+
+# --------------------------------------------------------------------------
+#  Buffer gate
+# --------------------------------------------------------------------------
+
+BUFFER_GATE_SBY    = formal/buffer_gate/buffer_gate.sby
+BUFFER_GATE_FAULTY = $(FORMAL_BUILD)/buffer_gate_faulty
+
+.PHONY: formal-buffer-gate formal-buffer-gate-negative
+
+# A measurement buffer word loads only while release 1.2's buffer gate
+# enable is high, on the RTL of both releases
+formal-buffer-gate: release-1.2-sources
+	mkdir -p $(FORMAL_BUILD)
+	cd $(PROJECT_DIR) && sby -f -d build/formal/buffer_gate_1_2 $(BUFFER_GATE_SBY) release_1_2 \
+	    > $(FORMAL_BUILD)/buffer_gate_1_2.log 2>&1 \
+	    || { tail -20 $(FORMAL_BUILD)/buffer_gate_1_2.log; echo "FAIL formal-buffer-gate: not proved on release 1.2"; exit 1; }
+	cd $(PROJECT_DIR) && sby -f -d build/formal/buffer_gate_1_3 $(BUFFER_GATE_SBY) release_1_3 \
+	    > $(FORMAL_BUILD)/buffer_gate_1_3.log 2>&1 \
+	    || { tail -20 $(FORMAL_BUILD)/buffer_gate_1_3.log; echo "FAIL formal-buffer-gate: not proved on release 1.3"; exit 1; }
+	@grep -h 'Temporal induction successful\|summary: successful proof\|DONE' \
+	    $(FORMAL_BUILD)/buffer_gate_1_2.log $(FORMAL_BUILD)/buffer_gate_1_3.log
+	@echo "PASS formal-buffer-gate"
+
+# Passes only when a sequencer copy whose gate enable follows the last
+# pipeline stage, so the gate opens a cycle after the first word write,
+# fails in the base case with a trace.
+formal-buffer-gate-negative: release-1.2-sources
+	rm -rf $(BUFFER_GATE_FAULTY) && mkdir -p $(BUFFER_GATE_FAULTY)
+	sed 's/buffer_clock_enable <= c0_valid | load_pipe_valid\[1\];/buffer_clock_enable <= c0_valid | load_pipe_valid[2];/' \
+	    $(REL12_DIR)/rtl/sf_sequencer.v > $(BUFFER_GATE_FAULTY)/sf_sequencer.v
+	@! cmp -s $(REL12_DIR)/rtl/sf_sequencer.v $(BUFFER_GATE_FAULTY)/sf_sequencer.v \
+	    || { echo "FAIL formal-buffer-gate-negative: sequencer copy unchanged"; exit 1; }
+	cd $(PROJECT_DIR) && sby -f -d build/formal/buffer_gate_faulty/work $(BUFFER_GATE_SBY) faulty \
+	    > $(BUFFER_GATE_FAULTY)/faulty.log 2>&1 \
+	    || { tail -20 $(BUFFER_GATE_FAULTY)/faulty.log; echo "FAIL formal-buffer-gate-negative: sequencer copy not refused"; exit 1; }
+	@grep -q 'returned FAIL for basecase' $(BUFFER_GATE_FAULTY)/faulty.log \
+	    || { echo "FAIL formal-buffer-gate-negative: no base case trace on the sequencer copy"; exit 1; }
+	@grep -q 'failed assertion .*word_load_gate_open' $(BUFFER_GATE_FAULTY)/faulty.log \
+	    || { echo "FAIL formal-buffer-gate-negative: no failed word load assertion"; exit 1; }
+	@grep -h 'failed assertion\|DONE' $(BUFFER_GATE_FAULTY)/faulty.log
+	@echo "PASS formal-buffer-gate-negative: the sequencer copy was refused"
+
+# --------------------------------------------------------------------------
+#  Release 1.3 RTL against release 1.2 RTL
+# --------------------------------------------------------------------------
+
+EQUIV_SBY       = formal/equiv_1_2_1_3/equiv_1_2_1_3.sby
+EQUIV_INPUTS    = $(FORMAL_BUILD)/buffer_gate_equiv
+EQUIV_NEGATIVE  = $(FORMAL_BUILD)/buffer_gate_equiv_negative
+EQUIV_RTL_1_3   = $(sort $(wildcard $(PROJECT_DIR)/release/1.3/rtl/*.v))
+EQUIV_TIMEOUT_S = 2400
+
+.PHONY: formal-equiv-1.2-1.3-inputs formal-equiv-1.2-1.3 formal-equiv-1.2-1.3-negative
+
+# Release 1.2's RTL with its modules renamed, both netlists, and the pairs
+# of same-named registers outside the shared instances
+formal-equiv-1.2-1.3-inputs: release-1.2-sources
+	rm -rf $(EQUIV_INPUTS)/rtl_1_2 $(EQUIV_INPUTS)/netlist_1_* $(EQUIV_INPUTS)/register_pairs_*.svh
+	mkdir -p $(EQUIV_INPUTS)/rtl_1_2
+	for file in $(REL12_RTL_FILES); do \
+	    sed -e 's/\bsf_/r12_sf_/g' -e 's/\bsnipefly\b/r12_snipefly/g' $$file \
+	        > $(EQUIV_INPUTS)/rtl_1_2/r12_$$(basename $$file) || exit 1; \
+	done
+	cd $(PROJECT_DIR) && yosys -q -l $(EQUIV_INPUTS)/netlist_1_2.log \
+	    -p "read_slang --top r12_snipefly -G GROUPS=4 $(EQUIV_INPUTS)/rtl_1_2/*.v formal/buffer_gate/cells.sv; prep -top r12_snipefly; flatten; opt_clean; write_json $(EQUIV_INPUTS)/netlist_1_2.json" \
+	    || { tail -20 $(EQUIV_INPUTS)/netlist_1_2.log; echo "FAIL formal-equiv-1.2-1.3: release 1.2 not read"; exit 1; }
+	cd $(PROJECT_DIR) && yosys -q -l $(EQUIV_INPUTS)/netlist_1_3.log \
+	    -p "read_slang --top snipefly -G GROUPS=4 $(EQUIV_RTL_1_3) formal/buffer_gate/cells.sv; prep -top snipefly; flatten; opt_clean; write_json $(EQUIV_INPUTS)/netlist_1_3.json" \
+	    || { tail -20 $(EQUIV_INPUTS)/netlist_1_3.log; echo "FAIL formal-equiv-1.2-1.3: release 1.3 not read"; exit 1; }
+	python3 $(PROJECT_DIR)/formal/equiv_1_2_1_3/register_pairs.py $(EQUIV_INPUTS)/netlist_1_2.json \
+	    $(EQUIV_INPUTS)/netlist_1_3.json $(EQUIV_INPUTS) \
+	    || { echo "FAIL formal-equiv-1.2-1.3: register pairs not listed"; exit 1; }
+
+# One run for each changed instance, which shares the other four, and
+# together they make the proof. The buffer gate invariant is assumed in
+# each, so the buffer gate proof must pass as well.
+EQUIV_TASKS = buffer regs delta raw_writer coef_store
+
+formal-equiv-1.2-1.3: formal-equiv-1.2-1.3-inputs formal-buffer-gate
+	for task in $(EQUIV_TASKS); do \
+	    cd $(PROJECT_DIR) && timeout $(EQUIV_TIMEOUT_S) sby -f -d build/formal/buffer_gate_equiv/$$task $(EQUIV_SBY) $$task \
+	        > $(EQUIV_INPUTS)/$$task.log 2>&1 \
+	        || { tail -20 $(EQUIV_INPUTS)/$$task.log; echo "FAIL formal-equiv-1.2-1.3: $$task not proved"; exit 1; }; \
+	done
+	@cd $(EQUIV_INPUTS) && grep -H 'Temporal induction successful\|summary: Elapsed clock\|DONE' $(addsuffix .log,$(EQUIV_TASKS))
+	@echo "PASS formal-equiv-1.2-1.3"
+
+# Passes only when a release 1.3 copy that inverts bit 0 of every buffer
+# word on its way to the crossbar fails in the base case with a trace, and
+# the buffer run without the buffer gate invariant fails its induction.
+formal-equiv-1.2-1.3-negative: formal-equiv-1.2-1.3-inputs
+	rm -rf $(EQUIV_NEGATIVE) && mkdir -p $(EQUIV_NEGATIVE)
+	sed 's/assign buffer_flat\[entry\*16 +: 16\] = value;/assign buffer_flat[entry*16 +: 16] = {value[15:1], ~value[0]};/' \
+	    $(PROJECT_DIR)/release/1.3/rtl/sf_meas_buffer.v > $(EQUIV_NEGATIVE)/sf_meas_buffer.v
+	@! cmp -s $(PROJECT_DIR)/release/1.3/rtl/sf_meas_buffer.v $(EQUIV_NEGATIVE)/sf_meas_buffer.v \
+	    || { echo "FAIL formal-equiv-1.2-1.3-negative: buffer copy unchanged"; exit 1; }
+	cd $(PROJECT_DIR) && timeout $(EQUIV_TIMEOUT_S) sby -f -d build/formal/buffer_gate_equiv_negative/work $(EQUIV_SBY) negative \
+	    > $(EQUIV_NEGATIVE)/negative.log 2>&1 \
+	    || { tail -20 $(EQUIV_NEGATIVE)/negative.log; echo "FAIL formal-equiv-1.2-1.3-negative: buffer copy not refused"; exit 1; }
+	@grep -q 'returned FAIL for basecase' $(EQUIV_NEGATIVE)/negative.log \
+	    || { echo "FAIL formal-equiv-1.2-1.3-negative: no base case trace on the buffer copy"; exit 1; }
+	cd $(PROJECT_DIR) && timeout $(EQUIV_TIMEOUT_S) sby -f -d build/formal/buffer_gate_equiv_negative/unassumed $(EQUIV_SBY) buffer_unassumed \
+	    > $(EQUIV_NEGATIVE)/unassumed.log 2>&1 \
+	    || { tail -20 $(EQUIV_NEGATIVE)/unassumed.log; echo "FAIL formal-equiv-1.2-1.3-negative: buffer run without the invariant not refused"; exit 1; }
+	@grep -q 'returned FAIL for induction' $(EQUIV_NEGATIVE)/unassumed.log \
+	    || { echo "FAIL formal-equiv-1.2-1.3-negative: no failed induction without the invariant"; exit 1; }
+	@grep -h 'failed assertion\|DONE' $(EQUIV_NEGATIVE)/negative.log $(EQUIV_NEGATIVE)/unassumed.log
+	@echo "PASS formal-equiv-1.2-1.3-negative: the buffer copy and the run without the invariant were refused"
 
 endif
