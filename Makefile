@@ -13,11 +13,13 @@ all: test
 include model/Makefile.inc
 include flow/flow.mk
 include flow/release_1_3.mk
+include flow/release_1_3_1.mk
 include tools/bench.mk
 include tools/collide.mk
 include tools/mutant_equiv.mk
 include scripts/checks.mk
 include scripts/spares.mk
+include scripts/pictures.mk
 include scripts/views.mk
 include scripts/dropin.mk
 include scripts/feed.mk
@@ -80,6 +82,26 @@ signoff: final-1.3 synth-1.3 release-1.2-sources $(VIEWS_DIR)/snipefly_fast.lib
 signoff-record: final-1.3 synth-1.3 release-1.2-sources $(VIEWS_DIR)/snipefly_fast.lib
 	signoff run $(SIGNOFF_CFG) --record -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/full_1_3
 
+# Release 1.3.1, release 1.3's synthesis laid out anew with spare cells and
+# a clock tree rebuilt to its insertion limit, with the same own checks as
+# release 1.3 and the spare cells' reach
+SIGNOFF_CFG_1_3_1 := signoff/snipefly_1_3_1.toml
+
+.PHONY: views-1.3.1 signoff-1.3.1 signoff-record-1.3.1 signoff-1.3.1-checks
+views-1.3.1: final-1.3.1
+	$(MAKE) RELEASE=1.3.1 $(FLOW_BUILD)/views_1_3_1/snipefly_fast.lib
+
+signoff-1.3.1: final-1.3.1 synth-1.3 release-1.2-sources views-1.3.1
+	signoff run $(SIGNOFF_CFG_1_3_1) --release -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/full_1_3_1; status=$$?; \
+	$(MAKE) -k RELEASE=1.3.1 signoff-1.3.1-checks || status=1; exit $$status
+
+signoff-1.3.1-checks:
+	$(MAKE) -k views-check views-check-negative checks scan-enable-timing-negative flow-gate check-floorplan-routed \
+	    equiv-1.3.1 gate-enable-timing-1.3.1 check-dropin ir-feed em-feed clock-budget $(SPARE_CHECKS)
+
+signoff-record-1.3.1: final-1.3.1 synth-1.3 release-1.2-sources views-1.3.1
+	signoff run $(SIGNOFF_CFG_1_3_1) --record -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/full_1_3_1
+
 # Release 1.2, built from release 1.0's layout through both ECOs, with its
 # own checks, among them the equivalence of every earlier release's final
 # netlist, the spare cells' reach and the layers that the metal-only change
@@ -110,7 +132,11 @@ signoff-1.0: final
 # four at once, the latch-up rules in parts of their own; with two or fewer
 # it runs the deck whole on one core, which took over five hours here. Each
 # part holds 2 to 4 GB.
-.PHONY: full-drc full-drc-1.2 full-drc-1.1 full-drc-1.0
+.PHONY: full-drc full-drc-1.3.1 full-drc-1.2 full-drc-1.1 full-drc-1.0
+full-drc-1.3.1: final-1.3.1
+	signoff run signoff/snipefly_full_drc.toml -D layout=release_1_3_1 -D synth=synth_1_3 --only drc -j 8 \
+	    --out $(SIGNOFF_OUT)/full_drc_1_3_1
+
 full-drc: final-1.3
 	signoff run signoff/snipefly_full_drc.toml -D layout=release_1_3 -D synth=synth_1_3 --only drc -j 8 \
 	    --out $(SIGNOFF_OUT)/full_drc_1_3

@@ -346,6 +346,40 @@ proc ::spares::run {} {
         }
     }
 
+    # Ahead of the clock tree, the buffers that tree building and repair
+    # add later are not placed yet, and they can land in rows that hold no
+    # logic now, next to the pins or along long nets. So every free point
+    # of a 100 um grid off the macros, with the core's edges, counts as
+    # logic too.
+    if {[info exists ::env(SPARES_CLOCK)] && $::env(SPARES_CLOCK) eq "port"} {
+        set grid_x {}
+        set grid_y {}
+        for {set x [expr {$core_lx + 10.0}]} {$x < $core_ux - 10.0} {set x [expr {$x + 100.0}]} {
+            lappend grid_x $x
+        }
+        for {set y [expr {$core_ly + 10.0}]} {$y < $core_uy - 10.0} {set y [expr {$y + 100.0}]} {
+            lappend grid_y $y
+        }
+        lappend grid_x [expr {$core_ux - 10.0}]
+        lappend grid_y [expr {$core_uy - 10.0}]
+        foreach x $grid_x {
+            foreach y $grid_y {
+                set clear 1
+                foreach macro $macros {
+                    if {[inside $x $y [lindex $macro 1] $::floorplan::halo]} {
+                        set clear 0
+                    }
+                }
+                set key [expr {int(($x - $core_lx) / $bin)}],[expr {int(($y - $core_ly) / $bin)}]
+                if {$clear && ![info exists count($key)]} {
+                    set count($key) 1
+                    set used($key) 0.0
+                    set sum($key) [list $x $y]
+                }
+            }
+        }
+    }
+
     # Each bin of logic is judged at the centroid of its cells.
     array set centre {}
     array set reach_span {}
@@ -552,9 +586,16 @@ proc ::spares::run {} {
     #  Ungated clock leaves
     # ----------------------------------------------------------------------
 
+    # Ahead of the clock tree (SPARES_CLOCK = port), the spare flops join
+    # the clk port's net, and the tree builds their taps with the rest.
+    set port_clock ""
+    if {[info exists ::env(SPARES_CLOCK)] && $::env(SPARES_CLOCK) eq "port"} {
+        set port_clock [[$block findBTerm clk] getNet]
+    }
+
     # Each free leaf with its pin places and the sinks it can still take
     set leaves {}
-    foreach net [$block getNets] {
+    foreach net [expr {$port_clock eq "" ? [$block getNets] : {}}] {
         set name [$net getName]
         if {![string match clknet_leaf_*_clk* $name] || ![free_clock $net]} continue
         set points {}
@@ -573,7 +614,7 @@ proc ::spares::run {} {
             dict set leaves $name [list [expr {$fanout_limit - $sinks}] $points]
         }
     }
-    if {![dict size $leaves]} {
+    if {$port_clock eq "" && ![dict size $leaves]} {
         error "no clk leaf net has room for a spare flop"
     }
 
@@ -603,7 +644,7 @@ proc ::spares::run {} {
 
         # A flop whose clock stub would run over max_leaf breaks the clock
         # slew limit (158 ps for 150 at 287 um), so such a cluster has none.
-        set flop_room [expr {[leaf_distance $x $y] <= $max_leaf}]
+        set flop_room [expr {$port_clock ne "" || [leaf_distance $x $y] <= $max_leaf}]
         foreach {cell kind number} $recipe {
             if {$kind eq "sdff" && !$flop_room} continue
             for {set copy 1} {$copy <= $number} {incr copy} {
@@ -638,6 +679,11 @@ proc ::spares::run {} {
         set names {}
         set leaf_distance 0.0
         foreach iterm $clocks {
+            if {$port_clock ne ""} {
+                $iterm connect $port_clock
+                set names [list [$port_clock getName]]
+                continue
+            }
             lassign [take_leaf $x $y] leaf distance
             $iterm connect [$block findNet $leaf]
             set leaf_distance [expr {max($leaf_distance, $distance)}]
