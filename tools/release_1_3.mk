@@ -71,6 +71,15 @@ equiv-synth-1.3: $(R13_SYNTH_NETLIST) $(R13_SYNTH_DIR)/reference.v
 equiv-1.3: $(R13_FINAL_NETLIST)
 	$(call equiv_layout,$(R13_EQUIV_FINAL_DIR),$(R13_FINAL_NETLIST),$(R13_RTL_FILES))
 
+# Release 1.3.1's final netlist, a new layout of the same synthesis, against
+# release 1.3's RTL
+R131_EQUIV_FINAL_DIR = $(FLOW_BUILD)/equiv_1_3_1
+R131_FINAL_NETLIST   = $(FLOW_BUILD)/release_1_3_1/snipefly.v
+
+.PHONY: equiv-1.3.1
+equiv-1.3.1: $(R131_FINAL_NETLIST)
+	$(call equiv_layout,$(R131_EQUIV_FINAL_DIR),$(R131_FINAL_NETLIST),$(R13_RTL_FILES))
+
 # Release 1.3's synthesized netlist against release 1.2's RTL, which has
 # five clock gates where release 1.3 has 28. Each gate stands for the
 # enable of its registers, and both designs start from their resets held
