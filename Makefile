@@ -180,6 +180,17 @@ power-whole-1.3: final-1.3 synth-1.3
 power-breakdown-whole-1.3:
 	$(MAKE) power-breakdown POWER_SIGNOFF=$(SIGNOFF_OUT)/power_whole_1_3 POWER_OUT=build/power_whole_1_3 POWER_WHATIF=0
 
+# The same for release 1.3.1
+.PHONY: power-whole-1.3.1 power-breakdown-whole-1.3.1 power-breakdown-window-1.3.1
+power-whole-1.3.1: final-1.3.1 synth-1.3 views-1.3.1
+	signoff run signoff/snipefly_1_3_1_whole.toml --only power,slack -j 4 --out $(SIGNOFF_OUT)/power_whole_1_3_1
+
+power-breakdown-whole-1.3.1:
+	$(MAKE) power-breakdown POWER_SIGNOFF=$(SIGNOFF_OUT)/power_whole_1_3_1 POWER_OUT=build/power_whole_1_3_1 POWER_WHATIF=0
+
+power-breakdown-window-1.3.1:
+	$(MAKE) power-breakdown POWER_SIGNOFF=$(SIGNOFF_OUT)/full_1_3_1 POWER_OUT=build/power_window_1_3_1 POWER_WHATIF=0
+
 # The breakdown of release 1.3's signed-off power, over the window
 .PHONY: power-breakdown-window-1.3
 power-breakdown-window-1.3:

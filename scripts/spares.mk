@@ -70,6 +70,7 @@ spare-reach-negative: $(RELEASE_DIR)/snipefly.gds
 spares-picture: $(SPARES_BUILD)/spares_small.png
 
 $(SPARES_BUILD)/spares.png: $(SPARES_DEF) $(CHECKS_DIR)/spares_picture.tcl
+	mkdir -p $(SPARES_BUILD)
 	DEF_FILE=$(SPARES_DEF) IMAGE_FILE=$(SPARES_BUILD)/layout.png DRAW_FILE=$(SPARES_BUILD)/marks.mvg \
 	PLATFORM_DIR=$(PLATFORM_DIR) PDK_ROOT=$(PDK_ROOT) QT_QPA_PLATFORM=offscreen \
 	    openroad -exit -no_init $(CHECKS_DIR)/spares_picture.tcl > $(SPARES_BUILD)/picture.log 2>&1
@@ -77,7 +78,7 @@ $(SPARES_BUILD)/spares.png: $(SPARES_DEF) $(CHECKS_DIR)/spares_picture.tcl
 	magick $(SPARES_BUILD)/layout.png -font DejaVu-Sans -draw "$$(cat $(SPARES_BUILD)/marks.mvg)" $@
 
 $(SPARES_BUILD)/spares_small.png: $(SPARES_BUILD)/spares.png
-	magick $< -resize 600x $@
+	magick $< -resize 600x -colors 128 PNG8:$@
 
 # --------------------------------------------------------------------------
 #  Cluster table
@@ -87,5 +88,6 @@ $(SPARES_BUILD)/spares_small.png: $(SPARES_BUILD)/spares.png
 # placed the spares
 spares-table: $(RELEASE_DIR)/snipefly.gds
 	mkdir -p $(SPARES_BUILD)
-	$(CHECKS_PYTHON) $(CHECKS_DIR)/spares_table.py $(SPARES_REPORT) > $(SPARES_BUILD)/clusters.rst
+	$(CHECKS_PYTHON) $(CHECKS_DIR)/spares_table.py $(if $(filter 1.3.1,$(RELEASE)),--no-clock) $(SPARES_REPORT) \
+	    > $(SPARES_BUILD)/clusters.rst
 	wc -l $(SPARES_BUILD)/clusters.rst

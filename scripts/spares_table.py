@@ -32,6 +32,8 @@ def unit_name(label):
 def main():
     parser = argparse.ArgumentParser(description="cluster table from the spare report")
     parser.add_argument("report")
+    parser.add_argument("--no-clock", action="store_true",
+                        help="leave out the leaf columns, for spares placed ahead of the clock tree")
     args = parser.parse_args()
 
     rows = []
@@ -48,14 +50,16 @@ def main():
         sys.exit(f"no cluster in {args.report}")
 
     titles = ("Cluster", "x (um)", "y (um)", "Unit", "Leaf (um)", "Clock leaf nets")
-    widths = [max(len(titles[i]), *(len(row[i]) + (4 if i == 5 else 0) for row in rows)) for i in range(6)]
+    columns = 4 if args.no_clock else 6
+    titles = titles[:columns]
+    widths = [max(len(titles[i]), *(len(row[i]) + (4 if i == 5 else 0) for row in rows)) for i in range(columns)]
     rule = "  ".join("=" * width for width in widths)
     print(rule)
     print("  ".join(title.ljust(width) for title, width in zip(titles, widths)).rstrip())
     print(rule)
     for row in rows:
         nets = ", ".join(f"``{net}``" for net in row[5].split(",")) if row[5] else ""
-        cells = (row[0], row[1], row[2], row[3], row[4], nets)
+        cells = (row[0], row[1], row[2], row[3], row[4], nets)[:columns]
         print("  ".join(cell.ljust(width) for cell, width in zip(cells, widths)).rstrip())
     print(rule)
     return 0
