@@ -57,10 +57,13 @@ signoff-bench-seed2-1.2: release-1.2-sources
 	signoff run $(SIGNOFF_CFG_1_2) --only lock,design,bench,coverage,mutants --seed 2 -j 4 --out $(SIGNOFF_OUT)/bench_seed2
 
 # Constraints and taps on the placed design, in every mode and corner:
-# release 1.3's placement, and release 1.0's, which release 1.1's settings
-# time
-.PHONY: early-1.0
-early: release-1.2-sources $(R13_BUILD)/placed.def
+# release 1.3.1's placement, release 1.3's, and release 1.0's, which
+# release 1.1's settings time
+.PHONY: early-1.3 early-1.0
+early: release-1.2-sources $(R131_BUILD)/placed.def
+	signoff run $(SIGNOFF_CFG_1_3_1) --early $(R131_BUILD)/placed.def -j 4 --out $(SIGNOFF_OUT)/early_1_3_1
+
+early-1.3: release-1.2-sources $(R13_BUILD)/placed.def
 	signoff run $(SIGNOFF_CFG) --early $(R13_BUILD)/placed.def -j 4 --out $(SIGNOFF_OUT)/early_1_3
 
 early-1.0: $(FLOW_BUILD)/placed.def
@@ -73,14 +76,22 @@ early-1.0: $(FLOW_BUILD)/placed.def
 # drop-in check against release 1.2, and IR drop fed at the chip's straps.
 # The release compares its figures with runs/signoff.csv, which only a run
 # of its own may write.
-.PHONY: signoff-record signoff-1.2 signoff-record-1.2 signoff-1.2-checks signoff-1.1 signoff-1.0
-signoff: final-1.3 synth-1.3 release-1.2-sources $(VIEWS_DIR)/snipefly_fast.lib
-	signoff run $(SIGNOFF_CFG) --release -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/full_1_3; status=$$?; \
-	$(MAKE) -k views-check views-check-negative checks scan-enable-timing-negative flow-gate check-floorplan-routed \
-	    equiv-1.3 gate-enable-timing check-dropin ir-feed em-feed || status=1; exit $$status
+.PHONY: signoff-record views-1.3 signoff-1.3 signoff-record-1.3 signoff-1.2 signoff-record-1.2 signoff-1.2-checks \
+    signoff-1.1 signoff-1.0
+views-1.3: final-1.3
+	$(MAKE) RELEASE=1.3 $(FLOW_BUILD)/views_1_3/snipefly_fast.lib
 
-signoff-record: final-1.3 synth-1.3 release-1.2-sources $(VIEWS_DIR)/snipefly_fast.lib
+signoff-1.3: final-1.3 synth-1.3 release-1.2-sources views-1.3
+	signoff run $(SIGNOFF_CFG) --release -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/full_1_3; status=$$?; \
+	$(MAKE) -k RELEASE=1.3 views-check views-check-negative checks scan-enable-timing-negative flow-gate \
+	    check-floorplan-routed equiv-1.3 gate-enable-timing check-dropin ir-feed em-feed || status=1; exit $$status
+
+signoff-record-1.3: final-1.3 synth-1.3 release-1.2-sources views-1.3
 	signoff run $(SIGNOFF_CFG) --record -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/full_1_3
+
+# The release on offer is release 1.3.1.
+signoff: signoff-1.3.1
+signoff-record: signoff-record-1.3.1
 
 # Release 1.3.1, release 1.3's synthesis laid out anew with spare cells and
 # a clock tree rebuilt to its insertion limit, with the same own checks as
@@ -132,12 +143,14 @@ signoff-1.0: final
 # four at once, the latch-up rules in parts of their own; with two or fewer
 # it runs the deck whole on one core, which took over five hours here. Each
 # part holds 2 to 4 GB.
-.PHONY: full-drc full-drc-1.3.1 full-drc-1.2 full-drc-1.1 full-drc-1.0
+.PHONY: full-drc full-drc-1.3.1 full-drc-1.3 full-drc-1.2 full-drc-1.1 full-drc-1.0
+full-drc: full-drc-1.3.1
+
 full-drc-1.3.1: final-1.3.1
 	signoff run signoff/snipefly_full_drc.toml -D layout=release_1_3_1 -D synth=synth_1_3 --only drc -j 8 \
 	    --out $(SIGNOFF_OUT)/full_drc_1_3_1
 
-full-drc: final-1.3
+full-drc-1.3: final-1.3
 	signoff run signoff/snipefly_full_drc.toml -D layout=release_1_3 -D synth=synth_1_3 --only drc -j 8 \
 	    --out $(SIGNOFF_OUT)/full_drc_1_3
 
@@ -208,10 +221,10 @@ test: model-check model-fault-check signoff-bench bench-groups-1.3 bench-random-
     xcheck-negative bench-collide bench-collide-negative formal-mutant99 formal-mutant99-negative \
     formal-mutant23 formal-mutant23-negative
 	$(MAKE) synth-1.3 equiv-synth-1.3
-	$(MAKE) place-1.3 check-floorplan-1.3 check-floorplan-negative-1.3 early checks-placed
-	$(MAKE) final-1.3 equiv-1.3 flow-gate flow-gate-negative check-floorplan-routed check-floorplan-routed-negative \
-	    scan-shift checks-negative check-dropin-layout check-dropin-negative gate-enable-timing \
-	    gate-enable-timing-negative
+	$(MAKE) place-1.3.1 check-floorplan-1.3.1 check-floorplan-negative-1.3.1 early checks-placed
+	$(MAKE) final-1.3.1 equiv-1.3.1 flow-gate flow-gate-negative check-floorplan-routed check-floorplan-routed-negative \
+	    scan-shift checks-negative check-dropin-layout check-dropin-negative gate-enable-timing-1.3.1 \
+	    gate-enable-timing-negative-1.3.1 spare-reach spare-reach-negative
 
 # ----------------------------------------------------------------------------
 # Gate on the flow's last layout

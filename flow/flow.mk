@@ -19,10 +19,10 @@ ECO_LOGS    = $(ORFS_WORK)/logs/ihp-sg13g2/snipefly/$(ECO_VARIANT)
 ECO_BUILD   = $(FLOW_BUILD)/release_1_1
 
 # The release whose layout the views, the timing classes, the pictures and
-# the project's checks read: 1.3 unless RELEASE names 1.1, 1.2 or 1.3.1.
+# the project's checks read: 1.3.1 unless RELEASE names 1.1, 1.2 or 1.3.
 # The layout steps of releases 1.3 and 1.3.1 leave one log, which joins
 # those of their routing stages.
-RELEASE ?= 1.3
+RELEASE ?= 1.3.1
 ifeq ($(RELEASE),1.1)
 RELEASE_VARIANT = $(ECO_VARIANT)
 RELEASE_DIR     = $(ECO_BUILD)
