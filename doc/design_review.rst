@@ -402,3 +402,67 @@ that needs a test, and low a matter of clarity or margin.
        gated registers with an asynchronous reset are cleared without a
        clock.
      - Testbench ``resets`` and ``reset_sweep`` runs on release 1.3.
+
+3. Release 1.3.1
+================
+
+Release 1.3 was read again after its release, from its repository alone,
+without running a flow. Each finding below gives the failing case, its
+severity, the fix and the run or test that covers it, as in section 2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R131-01
+     - Release 1.3's latest ``clk`` register arrives at 2.201 ns, over the
+       2.0 ns limit, and the two trials of run R35 changed only the hubs.
+       The stages that R35 named were not tried, and the layout was kept
+       to spare an extra-rule run that was owed anyway.
+     - high
+     - The latency budget of release 1.3 (specification, section 11.4.1)
+       named the stages, and release 1.3.1's tree was designed to it:
+       ``buf_16`` hubs, free heads that stand as gates do, light centre
+       hubs for the gates, and a balance read from an extracted first
+       layout (specification, section 12.1).
+     - Run R36, with every trial; the own clock report of the release
+       runs.
+   * - R131-02
+     - Release 1.3's GDS has no verdict of the kit's extra rules, so it
+       can't be handed to the chip.
+     - high
+     - ``make full-drc`` runs all nine parts in one run, on release 1.3's
+       GDS in this release's session, and on release 1.3.1's GDS once it
+       is final.
+     - Run R31 (release 1.3); release 1.3.1's run is listed as open.
+   * - R131-03
+     - The README's picture was release 1.1's, though a commit said that it
+       was release 1.3's.
+     - low
+     - ``doc/layout.png`` is drawn from release 1.3.1's final DEF by
+       ``make layout-picture``, with a clock-tree picture beside it in
+       ``runs/``.
+     - The picture targets and their negative target.
+   * - R131-04
+     - Release 1.3's RTL was not proved equal to release 1.2's, because
+       the buffer words' equality rests on an invariant that had no proof.
+     - medium
+     - The invariant is proved by k-induction on both releases, and the
+       RTL equivalence is proved with it assumed, one changed unit a run
+       (run R37).
+     - ``make formal-buffer-gate``, ``make formal-equiv-1.2-1.3`` and
+       their negative targets.
+   * - R131-05
+     - Release 1.3 carries no spare cells, so no later change can be made
+       in the metal layers alone.
+     - medium
+     - Release 1.3.1 places spare clusters of release 1.1's mix ahead of
+       the clock tree, with their flops on the scan chains (specification,
+       section 12.2; integration notes, section 11).
+     - ``make spare-reach`` and its negative target; the scan shift of
+       every chain.

@@ -12,8 +12,10 @@ Snipefly-TDEC integration notes
 
 The block is a flat IHP SG13G2 hard macro of 2,631.36 x 2,400.3 um. It is
 handed over as the views below, all built by ``make views`` from a clean
-checkout, into ``build/flow/views_1_3/`` for release 1.3 (section 10) and
-into ``build/flow/views/`` for release 1.2 with ``RELEASE=1.2``. Sections
+checkout, into ``build/flow/views_1_3_1/`` for release 1.3.1 (section
+11), into ``build/flow/views_1_3/`` for release 1.3 with ``RELEASE=1.3``
+(section 10) and into ``build/flow/views/`` for release 1.2 with
+``RELEASE=1.2``. Sections
 1 to 9 give release 1.2's figures. Every figure in these notes names the
 run that gave it. Release 1.1 is release 1.0's layout (runs R11 and R12)
 after the functional ECO of run R17, release 1.2 is release 1.1's layout
@@ -557,7 +559,8 @@ nets lost every load keep their place and their net, which has no wire.
 10. Release 1.3
 ===============
 
-Release 1.3 replaces release 1.2 at the chip. It is a new layout of the
+Release 1.3 replaced release 1.2 at the chip, and release 1.3.1
+replaces it (section 11). It is a new layout of the
 same function, register map and ``ID`` value, with 28 clock gates where
 release 1.2 has five, and it draws 146.3 mW over the sustained workload's
 decode window against release 1.2's 190.9 mW, and 44.7 mW averaged over
@@ -636,3 +639,170 @@ load. The chip's grid should be sized for the window's current. Fed only at the 
 straps of section 3.1, release 1.3 drops 0.236% on ``VDD`` and 0.214% on
 ``VSS`` at the window's power, and its worst segment carries 50.3% of its
 DC electromigration limit (run R34).
+
+11. Release 1.3.1
+=================
+
+Release 1.3.1 replaces release 1.3 at the chip. It is a new layout of
+release 1.3's RTL and synthesis, with the same function, register map
+and ``ID`` value, so software can't tell the two apart by ``ID``. Its
+clock tree meets the block's insertion target, which release 1.3 missed,
+and it carries spare cells again. Its views are built by ``make views``
+into ``build/flow/views_1_3_1/`` (section 1 names them). Release 1.3's
+stay in ``build/flow/views_1_3/`` when built with ``RELEASE=1.3``.
+
+11.1 What stays
+---------------
+
+The outline, the pins, the eleven SRAMs and the supply grid are release
+1.2's, as for release 1.3 (section 10.1), and ``make check-dropin`` holds
+release 1.3.1's abstract and DEF to them. The feed points of section 3.1,
+the port budgets and the firmware rules hold unchanged. The antenna
+figures of the abstract's pins differ from release 1.3's, so the chip's
+antenna check must read release 1.3.1's abstract.
+
+11.2 What changes
+-----------------
+
+The items below change against release 1.3, and the chip must take them
+from release 1.3.1's views.
+
+=================================  =====================  =====================
+Item                               Release 1.3            Release 1.3.1
+=================================  =====================  =====================
+``clk`` latency, slow, sign-off    1.956 ns               LATENCY_131
+``clk`` skew, slow, sign-off       0.201 ns               SKEW_131
+``clk`` insertion, own report      2.201 ns               1.935 ns
+Power, decode window, typical      146.3 mW               POWER_131
+Power, whole workload run          44.7 mW                47.1 mW
+Spare cells                        none                   1,106 in 79 clusters
+Scan chains 0 to 6                 1,656 or 1,657 flops   1,664 to 1,672 flops
+=================================  =====================  =====================
+
+The own clock report on the extracted layout gives the figures below
+(run R36).
+
+===========  ======  =======================  =========  ========
+Clock        Corner  Min / mean / max (ns)    Skew (ns)  Levels
+===========  ======  =======================  =========  ========
+``clk``      slow    1.704 / 1.824 / 1.935    0.231      12
+``clk``      fast    0.736 / 0.804 / 0.862    0.126      12
+``reg_clk``  slow    0.549 / 0.553 / 0.558    0.009      8
+===========  ======  =======================  =========  ========
+
+The ``clk`` tree arrives about 0.26 ns earlier at its latest register
+than release 1.3's, so the chip's clock balance must be redone with
+release 1.3.1's timing views. Each SRAM clock pin leads its capture flops
+by 0.340 to 0.586 ns at the slow corner, inside the block. The ``buf_16``
+hubs and the spare flops draw 2.4 mW more than release 1.3 over the whole
+run (runs R33 and R38).
+
+11.3 Spare cells
+----------------
+
+Release 1.3.1 carries 79 clusters of release 1.1's mix (section 9), 1,106
+cells in all: two inverters, two NAND2, two NOR2, one AND2, one OR2, one
+MUX2, one scan flop (``sg13g2_sdfrbpq_1``) and four tie cells each. Every
+logic cell lies within 300 um of a cluster centre (``make spare-reach``),
+and the placement keeps every centre 15 um clear of the macros. The names and the use in a
+metal-only change are those of sections 9.1 and 9.3, with the differences
+below.
+
+* The clusters were placed by the clock stage, ahead of the tree, so every
+  spare flop takes ``clk`` from a tap of the tree and is timed and
+  balanced with the registers. No leaf has to be found for it.
+* Every spare flop is on a scan chain, stitched just ahead of its nearest
+  ``clk`` flop, so every register of the block is scanned, as section 9.4
+  gives for release 1.1. A change that takes a spare flop keeps its scan
+  input, scan enable and output in the chain. The chains' new lengths are
+  in the flow's ``scan_chains.rpt``.
+* The spare cells stand in the routed utilization.
+
+The clusters are listed below with their centres and the unit that holds
+most of the named logic round them. The table is written by
+``scripts/spares_table.py`` from the report that ``flow/spares.tcl``
+writes in release 1.3.1's clock stage (``make spares-table``).
+
+=======  =======  =======  ===================
+Cluster  x (um)   y (um)   Unit
+=======  =======  =======  ===================
+c01      1,500.2  760.2    group 0
+c02      1,340.2  1,940.2  group 1
+c03      1,960.2  1,180.2  group 2
+c04      1,840.2  2,000.2  group 3
+c05      280.2    1,260.2  register port
+c06      980.2    1,280.2  register file
+c07      500.2    480.2    sequencer
+c08      1,320.2  180.2    spine
+c09      1,320.2  460.2    spine
+c10      1,320.2  760.2    spine
+c11      1,320.2  1,060.2  spine
+c12      1,320.2  1,340.2  spine
+c13      1,320.2  1,640.2  spine
+c14      1,320.2  2,220.2  spine
+c15      220.2    1,900.2  delta
+c16      2,340.2  340.2    raw bank capture, 1
+c17      2,360.2  1,580.2  bank capture, 6
+c18      280.2    1,600.2  bank capture, 3
+c19      2,360.2  800.2    bank capture, 5
+c20      2,360.2  2,340.2  none named
+c21      2,380.2  1,300.2  group 2
+c22      2,340.2  1,840.2  group 2
+c23      280.2    240.2    raw bank capture, 0
+c24      660.2    2,000.2  delta
+c25      1,720.2  460.2    group 0
+c26      840.2    300.2    measurement buffer
+c27      660.2    1,140.2  register file
+c28      1,700.2  1,440.2  group 3
+c29      880.2    2,120.2  delta
+c30      940.2    920.2    register file
+c31      920.2    1,740.2  register file
+c32      60.2     460.2    none named
+c33      2,020.2  380.2    measurement buffer
+c34      2,340.2  1,040.2  group 2
+c35      1,680.2  200.2    measurement buffer
+c36      280.2    1,040.2  register port
+c37      1,760.2  920.2    group 2
+c38      2,360.2  520.2    none named
+c39      2,340.2  2,040.2  group 2
+c40      280.2    2,160.2  base
+c41      1,800.2  1,720.2  group 3
+c42      1,000.2  280.2    measurement buffer
+c43      760.2    1,580.2  bank capture, 2
+c44      840.2    680.2    group 0
+c45      1,040.2  2,100.2  delta
+c46      1,900.2  780.2    bank capture, 4
+c47      2,060.2  2,140.2  group 3
+c48      1,480.2  1,140.2  group 2
+c49      2,360.2  240.2    raw bank capture, 1
+c50      1,540.2  2,100.2  group 1
+c51      460.2    800.2    bank capture, 1
+c52      1,900.2  1,600.2  bank capture, 7
+c53      2,380.2  1,200.2  group 2
+c54      2,340.2  1,940.2  group 2
+c55      2,400.2  2,180.2  none named
+c56      1,120.2  1,660.2  register file
+c57      1,020.2  660.2    measurement buffer
+c58      280.2    1,120.2  register port
+c59      1,800.2  2,260.2  group 3
+c60      1,540.2  1,780.2  group 1
+c61      960.2    60.2     raw writer
+c62      540.2    1,340.2  register file
+c63      900.2    2,340.2  delta
+c64      1,880.2  1,880.2  group 3
+c65      280.2    1,320.2  register port
+c66      280.2    2,040.2  delta
+c67      480.2    2,000.2  delta
+c68      2,040.2  1,220.2  group 2
+c69      580.2    420.2    measurement buffer
+c70      2,340.2  440.2    none named
+c71      1,460.2  200.2    measurement buffer
+c72      1,280.2  1,520.2  register file
+c73      1,080.2  1,040.2  register file
+c74      60.2     1,580.2  bank capture, 2
+c75      1,680.2  540.2    group 0
+c76      60.2     780.2    bank capture, 1
+c77      2,360.2  1,600.2  bank capture, 7
+c78      2,340.2  1,140.2  group 2
+c79      2,360.2  780.2    bank capture, 4
+=======  =======  =======  ===================

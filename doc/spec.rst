@@ -1091,3 +1091,110 @@ equivalence of its synthesized and final netlists with its RTL, and by the
 sign-off command with its own configuration
 (``signoff/snipefly_1_3.toml``), whose power is taken over the workload
 window. Every other target of release 1.2 holds.
+
+12. Release 1.3.1
+=================
+
+Release 1.3.1 is a new layout of release 1.3's RTL, unchanged, and of its
+synthesis. It keeps release 1.2's outline, macros, pins and grid, as
+release 1.3 does, and is judged by the same locked testbench. It differs
+from release 1.3 in its clock tree, which meets the insertion limit of
+section 11.4, and in its spare cells. Its flow is ``flow/release_1_3_1.mk``
+with ``flow/config_1_3_1.mk``.
+
+12.1 Clock tree
+---------------
+
+The tree was designed to release 1.3's budget (section 11.4.1), at the
+stages that set its latest arrival. The changes below were each kept from
+the trials of run R36.
+
+* Every hub is ``sg13g2_buf_16``. A ``buf_8`` hub that drives 1,000 to
+  2,000 um of wire takes 0.22 to 0.33 ns, and a ``buf_16`` 0.20 to
+  0.28 ns.
+* The free taps of each column and of the spine are split into heads of
+  up to 40 taps. Each head is a hub placed as a gate would be, with one
+  level of hubs below, so that a free register lies no more hubs below the
+  centre than a gated one. Release 1.3's free branches ran through three
+  hubs and two repeaters.
+* The gates go four to a centre hub and the free heads, which come about
+  0.3 ns earlier, eight to a hub, so that the gated branches, which set
+  the latest arrival, start from lightly loaded hubs. The trunk's last
+  buffer drives the eight centre hubs, the fanout limit. The script stops
+  if the heads need more, since repair would then buffer the trunk with
+  the smallest buffer.
+* The balance pads each tap from the extracted arrivals of a first layout
+  of the same tree, in place of its placement estimates. The first layout
+  (flow variant ``release_1_3_1_first``) is balanced on estimates, and
+  ``make clock-balance-table-1.3.1`` writes its arrivals to
+  ``flow/clock_balance_1_3_1.tsv``. Each tap's pads then aim 0.08 ns
+  before the latest tap, with the chain of ``buf_1`` pads that comes
+  nearest, scaled by the speed that the tap's own chain had in the first
+  layout.
+
+The design aim is 1.95 ns, 0.05 ns inside the limit. The margin covers
+the drift of the arrivals above the pads from the first layout to the
+release layout, 0.011 ns (standard deviation) with single branches up to
+0.09 ns where a long hub leg is routed otherwise, and the error of a pad
+chain once its own speed is known, 0.005 ns with single chains up to
+0.04 ns (run R36). Insertion below the first layout's latest tap can't be
+reached by the balance, and that tap arrived at 1.914 ns.
+
+The path to release 1.3.1's latest register (``u_regs.access_done``) is
+given below at the slow corner on the extracted layout (run R36), in the
+form of section 11.4.1.
+
+=========================  ========  ====================  =========  =========
+Stage                      Cell      Load                  Cell (ns)  Wire (ns)
+=========================  ========  ====================  =========  =========
+Port to root               n/a       34 um                 0.000      0.027
+Root                       buf_16    620 um                0.138      0.024
+Trunk repeater             buf_16    8 hubs, 642 um        0.172      0.038
+Centre hub                 buf_16    5 heads, 1,762 um     0.238      0.024
+Head (free hub)            buf_16    8 legs, 2,021 um      0.252      0.055
+Hub                        buf_16    6 legs, 2,041 um      0.246      0.088
+Pads                       buf_1     4                     0.499      0.001
+Tap                        buf_8     2 registers           0.131      0.002
+**Arrival**                                                **1.935**
+=========================  ========  ====================  =========  =========
+
+The latest register is a padded one: the hub's long leg gives its first
+pad a slow input (0.175 ns for that pad, 0.10 ns for the others). The
+taps' inputs before their pads spread from 1.18 ns (the step-order gates)
+to about 1.6 ns (the group gates and the far free heads), and 1,326 pads
+fill that spread, against release 1.3's 1,955. Insertion is 1.935 ns and
+skew 0.231 ns at the slow corner, 0.862 and 0.126 ns at the fast corner.
+
+12.2 Spare cells
+----------------
+
+Release 1.3.1 carries spare clusters of release 1.1's mix (section 4.4):
+two inverters, two NAND2, two NOR2, one AND2, one OR2, one MUX2, one
+``sg13g2_sdfrbpq_1`` scan flop and their tie cells. ``flow/spares.tcl``
+places them in the clock stage, ahead of the tree, by release 1.1's
+rule: every logic cell within 300 um of a cluster centre by a route that
+crosses no macro, and no centre within 15 um of a macro. Ahead of the tree
+the buffers that tree building and repair add later are not placed yet,
+and they can land in rows that hold no logic then, so every free point of
+a 100 um grid off the macros counts as logic as well. This gives 79
+clusters of 14 cells, 1,106 cells, where release 1.1 had 71 clusters
+placed after repair. The spare cells stand in the routed utilization.
+
+Each spare flop takes ``clk`` from a tap of the tree like any register.
+``flow/spare_scan.tcl`` stitches it into the scan chain of its nearest
+``clk`` flop, just ahead of that flop, as release 1.1's ECO did. Every
+register of the block is thus on a chain, the test rule of section 3.4,
+and a spare flop that a later change takes is already scanned and
+shifts like any other. Until then its data input is tied low.
+
+12.3 Verification
+-----------------
+
+Release 1.3.1 is judged as release 1.3 is (section 11.8), with its own
+sign-off configuration (``signoff/snipefly_1_3_1.toml``): release 1.3's
+limits, power window and power goal. Its final netlist is proved equal to
+release 1.3's RTL, and release 1.3's RTL is proved equal to release 1.2's
+with the buffer gate invariant, itself proved on both releases (run R37).
+The spare cells' reach is checked by ``make spare-reach``, the clock by
+the own clock report and ``make clock-budget``, and the drop-in by ``make
+check-dropin`` against release 1.2.

@@ -39,3 +39,23 @@ snipefly-1.3,setup_slack_ns,0.164634
 snipefly-1.3,synth_cells,93877
 snipefly-1.3,timed_endpoints,52662
 snipefly-1.3,wire_length_um,7.6463e+06
+snipefly-1.3.1,bench_coef_busy_pct,100
+snipefly-1.3.1,bench_drain_cycles,2955
+snipefly-1.3.1,bench_groups,4
+snipefly-1.3.1,bench_panel_err_lsb,0
+snipefly-1.3.1,bench_workload_from_ns,325953
+snipefly-1.3.1,bench_workload_to_ns,437457
+snipefly-1.3.1,cell_area_um2,1.71796e+06
+snipefly-1.3.1,core_area_um2,6.0154e+06
+snipefly-1.3.1,die_area_um2,6.31605e+06
+snipefly-1.3.1,drain_over_decode_cycles,75
+snipefly-1.3.1,excepted_endpoints,356
+snipefly-1.3.1,exceptions,15
+snipefly-1.3.1,hold_slack_ns,0.083545
+snipefly-1.3.1,max_delays_ns,7.692
+snipefly-1.3.1,period_ns,7.692
+snipefly-1.3.1,power_mw,148.672
+snipefly-1.3.1,setup_slack_ns,0.380438
+snipefly-1.3.1,synth_cells,93877
+snipefly-1.3.1,timed_endpoints,52822
+snipefly-1.3.1,wire_length_um,7.68271e+06
