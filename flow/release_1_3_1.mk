@@ -167,8 +167,9 @@ gate-enable-report-wide-1.3.1:
 #  Floorplan and scan targets of the placed layout
 # --------------------------------------------------------------------------
 
-# As for release 1.3, with release 1.3.1's chains: the check
-# must refuse afe_valid on the west edge and a cut in chain 3.
+# As for release 1.3, with release 1.3.1's chains as placed, before the
+# clock stage adds the spare flops: the check must refuse afe_valid on the
+# west edge and a cut in chain 3.
 R131_NEGATIVE = $(R131_BUILD)/negative
 
 .PHONY: check-floorplan-1.3.1 check-floorplan-negative-1.3.1
@@ -183,7 +184,7 @@ check-floorplan-negative-1.3.1: $(R131_BUILD)/placed.def
 	if DEF_FILE=$(R131_NEGATIVE)/pin_on_west.def $(CHECK_FLOORPLAN) > $(R131_NEGATIVE)/check.log 2>&1; then \
 	    echo "check_floorplan passed a pin on the wrong edge"; exit 1; fi
 	grep -E '^MISS +pin sides .*afe_valid on \{west\}' $(R131_NEGATIVE)/check.log
-	flop=$$(awk '$$1 == 3 && $$2 == 40 { print $$3 }' $(R131_REPORTS)/scan_chains.rpt); \
+	flop=$$(awk '$$1 == 3 && $$2 == 40 { print $$3 }' $(R131_REPORTS)/scan_chains_placed.rpt); \
 	if CUT_SCAN_PIN=$$flop/SCD DEF_FILE=$< $(CHECK_FLOORPLAN) > $(R131_NEGATIVE)/chain.log 2>&1; then \
 	    echo "check_floorplan passed a cut scan chain"; exit 1; fi
 	grep -E '^MISS +scan chains .*chain 3 breaks' $(R131_NEGATIVE)/chain.log
