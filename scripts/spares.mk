@@ -48,14 +48,14 @@ spare-reach: $(RELEASE_DIR)/snipefly.gds
 	$(SPARE_CHECK) --def $(SPARES_DEF)
 
 # The check must refuse the layout without the cluster that serves its
-# farthest cell, and the layout without its spare inverters, which leaves
-# fewer spares than the floor.
+# farthest cell, and the layout without its spare inverters and NAND2
+# gates, which leaves fewer spares than the floor.
 spare-reach-negative: $(RELEASE_DIR)/snipefly.gds
 	@test -f $(SPARES_DEF) || { echo "FAIL spare_reach: no layout $(SPARES_DEF)"; exit 1; }
 	mkdir -p $(SPARES_BUILD)/negative
 	cluster=$$($(SPARE_CHECK) --def $(SPARES_DEF) | sed -n 's/^worst distance.* cluster \(c[0-9]*\)$$/\1/p'); \
 	test -n "$$cluster" && grep -v -- "- spare_$${cluster}_" $(SPARES_DEF) > $(SPARES_BUILD)/negative/one_less.def
-	grep -v -- '- spare_c[0-9]*_inv_' $(SPARES_DEF) > $(SPARES_BUILD)/negative/no_inverters.def
+	grep -v -- '- spare_c[0-9]*_\(inv\|nand2\)_' $(SPARES_DEF) > $(SPARES_BUILD)/negative/no_inverters.def
 	$(call expect_fail,spare_reach cluster removed,$(SPARES_BUILD)/negative/one_less.log,$(SPARE_CHECK) --def $(SPARES_BUILD)/negative/one_less.def)
 	@grep -q 'farther than' $(SPARES_BUILD)/negative/one_less.log
 	$(call expect_fail,spare_reach under the floor,$(SPARES_BUILD)/negative/no_inverters.log,$(SPARE_CHECK) --def $(SPARES_BUILD)/negative/no_inverters.def)
