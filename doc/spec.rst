@@ -963,7 +963,7 @@ latest register arrives at 2.201 ns, which misses the insertion target
 (runs R34 and R35).
 
 11.4.1 Latency budget of release 1.3
-^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The budget below is read from release 1.3's final layout at the slow
 corner on its extracted parasitics (run R34, ``make clock-budget``,

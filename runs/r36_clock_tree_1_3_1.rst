@@ -3,9 +3,9 @@
    r36_clock_tree_1_3_1.rst : clock tree of release 1.3.1
    ==========================================================================
 
-==================================
+====================================
 R36: the clock tree of release 1.3.1
-==================================
+====================================
 
 1. Start
 ========

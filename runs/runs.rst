@@ -52,6 +52,10 @@ R32    r32_record_1_3.rst               sign-off    +0.165     0         +0.096 
 R33    r33_power_1_3.rst                power       +0.165     0         +0.096     n/a       n/a     n/a
 R34    r34_release_1_3.rst              release     +0.165     0         +0.096     0 / 0     0       1,702,976
 R35    r35_insertion_1_3.rst            clock tree  n/a        n/a       n/a        n/a       n/a     n/a
+R36    r36_clock_tree_1_3_1.rst         clock tree  +0.380     0         +0.084     0 / 0     0       1,717,957
+R37    r37_buffer_invariant.rst         formal      n/a        n/a       n/a        n/a       n/a     n/a
+R38    r38_record_1_3_1.rst             sign-off    +0.380     0         +0.084     0 / 0     0       1,717,957
+R39    r39_release_1_3_1.rst            release     +0.380     0         +0.084     0 / 0     0       1,717,957
 =====  ===============================  ==========  =========  ========  =========  ========  ======  ===============
 
 Routed figures are those of the sign-off command's timing and layout
@@ -85,7 +89,11 @@ incremental ones, is the layout that R32 records and R33 splits the power
 of, over the whole run and over the window. R31 runs the extra rules on release 1.3's GDS, whose LU.c part did not
 finish. R34 builds and signs off release 1.3
 from a clean checkout, and R35 gives the clock insertion that it misses,
-with two trials of the clock stage. The locked testbench's runs, mutants
+with two trials of the clock stage. R36 gives the clock-stage trials of
+release 1.3.1, a new layout of release 1.3's synthesis with spare cells,
+and the figures of its last trial, which R38 records and R39 builds and
+signs off from a clean checkout. R37 proves the buffer gate invariant and
+release 1.3's RTL equal to release 1.2's. The locked testbench's runs, mutants
 and coverage on release 1.3 are recorded in ``v03_bench_1_3.rst``.
 
 The testbench, coverage and mutant runs are recorded apart, in
