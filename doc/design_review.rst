@@ -407,7 +407,7 @@ that needs a test, and low a matter of clarity or margin.
 ================
 
 Release 1.3 was read again after its release, from its repository alone,
-without running a flow. Each finding below gives the failing case, its
+without running a flow, and the findings below came of it. Each finding below gives the failing case, its
 severity, the fix and the run or test that covers it, as in section 2.
 
 .. list-table::
@@ -436,9 +436,10 @@ severity, the fix and the run or test that covers it, as in section 2.
      - Release 1.3's GDS has no verdict of the kit's extra rules, so it
        can't be handed to the chip.
      - high
-     - ``make full-drc`` runs all nine parts in one run, on release 1.3's
-       GDS in this release's session, and on release 1.3.1's GDS once it
-       is final.
+     - ``make full-drc`` runs all nine parts in one run. It ran on
+       release 1.3's GDS while release 1.3.1 was laid out, since a run
+       takes about four and a half hours, and runs on release 1.3.1's GDS
+       next.
      - Run R31 (release 1.3); release 1.3.1's run is listed as open.
    * - R131-03
      - The README's picture was release 1.1's, though a commit said that it

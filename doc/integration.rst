@@ -670,10 +670,10 @@ from release 1.3.1's views.
 =================================  =====================  =====================
 Item                               Release 1.3            Release 1.3.1
 =================================  =====================  =====================
-``clk`` latency, slow, sign-off    1.956 ns               LATENCY_131
-``clk`` skew, slow, sign-off       0.201 ns               SKEW_131
+``clk`` latency, slow, sign-off    1.956 ns               1.740 ns
+``clk`` skew, slow, sign-off       0.201 ns               0.234 ns
 ``clk`` insertion, own report      2.201 ns               1.935 ns
-Power, decode window, typical      146.3 mW               POWER_131
+Power, decode window, typical      146.3 mW               148.7 mW
 Power, whole workload run          44.7 mW                47.1 mW
 Spare cells                        none                   1,106 in 79 clusters
 Scan chains 0 to 6                 1,656 or 1,657 flops   1,664 to 1,672 flops
