@@ -53,3 +53,36 @@ have no result on release 1.3. On release 1.2 that part took 254 minutes
 on its own, and this run's other long part took 189 minutes against 158,
 beside the other runs, so about five hours would have been needed. The part's command, ``make full-drc``, must run
 again on release 1.3's GDS, for about four and a half hours.
+
+4. Second run
+=============
+
+``make full-drc`` (now ``make full-drc-1.3``) ran again on release 1.3's
+GDS, unchanged (DEF sha256 05418a70...0706), all nine parts in one run. A
+first try at 04:37 was stopped at 05:25 with the machine's other runs
+when the disk filled, and the run was started again at 05:28. The release
+1.3.1 runs R38 and R39, its clock-stage trials (R36), the proofs of R37
+and two CI runs shared the machine with it. The parts took the times
+below, from the deck's split at 05:37.
+
+=========  ==========================================  ===========  =======
+Part       Rules                                       Time         Markers
+=========  ==========================================  ===========  =======
+back       main deck, back end (540 rules)             34 min       0
+front      main deck, front end (41 rules)             48 min       0
+wells      main deck, wells (9 rules)                  46 min       0
+extra1     LU.a                                        25 min       0
+extra2     LU.d                                        24 min       0
+extra3     LU.d1                                       70 min       0
+extra5     M1.c to M5Fil.d, Slt.*, V1.b1 to V4.c1,     37 min       0
+           TM1Fil.*, TM2Fil.* (90 rules)
+extra0     NW.a to LBE.f (181 rules)                   216 min      0
+extra4     LU.c, LU.c1                                 not finished none   
+=========  ==========================================  ===========  =======
+
+Eight parts finished with no marker again. The part of LU.c and LU.c1 had
+run about 290 minutes at 10:25, against 254 minutes alone on release
+1.2's GDS, when the work had to be handed in and the run was stopped with
+it, so release 1.3 still has no single verdict. Beside other runs the
+part takes longer than the time that was left, so its next run should
+have the machine to itself.
