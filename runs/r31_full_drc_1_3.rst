@@ -65,20 +65,20 @@ when the disk filled, and the run was started again at 05:28. The release
 and two CI runs shared the machine with it. The parts took the times
 below, from the deck's split at 05:37.
 
-=========  ==========================================  ===========  =======
-Part       Rules                                       Time         Markers
-=========  ==========================================  ===========  =======
-back       main deck, back end (540 rules)             34 min       0
-front      main deck, front end (41 rules)             48 min       0
-wells      main deck, wells (9 rules)                  46 min       0
-extra1     LU.a                                        25 min       0
-extra2     LU.d                                        24 min       0
-extra3     LU.d1                                       70 min       0
-extra5     M1.c to M5Fil.d, Slt.*, V1.b1 to V4.c1,     37 min       0
+=========  ==========================================  ============  =======
+Part       Rules                                       Time          Markers
+=========  ==========================================  ============  =======
+back       main deck, back end (540 rules)             34 min        0
+front      main deck, front end (41 rules)             48 min        0
+wells      main deck, wells (9 rules)                  46 min        0
+extra1     LU.a                                        25 min        0
+extra2     LU.d                                        24 min        0
+extra3     LU.d1                                       70 min        0
+extra5     M1.c to M5Fil.d, Slt.*, V1.b1 to V4.c1,     37 min        0
            TM1Fil.*, TM2Fil.* (90 rules)
-extra0     NW.a to LBE.f (181 rules)                   216 min      0
-extra4     LU.c, LU.c1                                 not finished none   
-=========  ==========================================  ===========  =======
+extra0     NW.a to LBE.f (181 rules)                   216 min       0
+extra4     LU.c, LU.c1                                 not finished  none
+=========  ==========================================  ============  =======
 
 Eight parts finished with no marker again. The part of LU.c and LU.c1 had
 run about 290 minutes at 10:25, against 254 minutes alone on release
