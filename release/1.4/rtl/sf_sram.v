@@ -1,0 +1,43 @@
+// ============================================================================
+// sf_sram.v : 512x64 single-port SRAM with read register
+// ============================================================================
+
+module sf_sram (
+    input  wire        clk,
+    input  wire        enable,
+    input  wire        write,
+    input  wire        read,
+    input  wire [8:0]  address,
+    input  wire [63:0] write_data,
+    output reg  [63:0] dout_q
+);
+
+    wire [63:0] read_data;
+
+    RM_IHPSG13_1P_512x64_c2_bm_bist u_macro (
+        .A_CLK       (clk),
+        .A_MEN       (enable),
+        .A_WEN       (write),
+        .A_REN       (read),
+        .A_ADDR      (address),
+        .A_DIN       (write_data),
+        .A_DLY       (1'b1),
+        .A_DOUT      (read_data),
+        .A_BM        ({64{1'b1}}),
+        .A_BIST_CLK  (1'b0),
+        .A_BIST_EN   (1'b0),
+        .A_BIST_MEN  (1'b0),
+        .A_BIST_WEN  (1'b0),
+        .A_BIST_REN  (1'b0),
+        .A_BIST_ADDR (9'd0),
+        .A_BIST_DIN  (64'd0),
+        .A_BIST_BM   (64'd0)
+    );
+
+    // The read takes most of the period, so nothing may sit between the
+    // macro output and this register.
+    always @(posedge clk) begin
+        dout_q <= read_data;
+    end
+
+endmodule
