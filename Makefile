@@ -16,6 +16,7 @@ include flow/release_1_3.mk
 include flow/release_1_3_1.mk
 include tools/bench.mk
 include tools/collide.mk
+include tools/abort.mk
 include tools/mutant_equiv.mk
 include scripts/checks.mk
 include scripts/spares.mk
