@@ -159,6 +159,7 @@ module snipefly #(
     wire          base_port_req;
     wire [8:0]    base_port_addr;
     wire          base_port_write;
+    wire          delta_pop;
     wire [63:0]   base_port_wdata;
     wire          base_port_grant;
     wire          base_port_rvalid;
@@ -215,7 +216,7 @@ module snipefly #(
         .event_truncated  (event_truncated),
         .event_stray      (event_stray),
         .event_scan_done  (event_scan_done),
-        .event_scan_out   (dlt_valid & dlt_ready & dlt_last),
+        .event_scan_out   (delta_pop & dlt_last),
         .event_coef_busy  (event_coef_busy),
         .event_coef_span  (event_coef_span),
         .event_clip       (group_valid & group_clip),
@@ -348,7 +349,6 @@ module snipefly #(
     wire        c2_first;
     wire        c2_last;
     wire [4:0]  c2_shift;
-    wire        delta_pop;
 
     sf_sequencer #(
         .GROUPS (GROUPS)
