@@ -25,6 +25,7 @@ include scripts/views.mk
 include scripts/dropin.mk
 include scripts/feed.mk
 include scripts/power.mk
+include scripts/reset_reach.mk
 include formal/formal.mk
 include eco/release_1_2.mk
 
