@@ -53,6 +53,29 @@ bench-random-1.3: release-1.2-sources
 xcheck-1.3: release-1.2-sources
 	$(R13_BENCH) BENCH_BUILD=$(abspath build/tb/poppy-1.3-x) tools/run_bench.sh -s poppy resets,feedthrough regs
 
+# Release 1.4's RTL with release 1.2's testbench, the same runs
+R14_BENCH = RTL_DIR=release/1.4/rtl TB_DIR=build/release_1_2/tb DESIGN_JSON=release/1.4/design.json
+
+.PHONY: bench-1.4 bench-verilator-1.4 bench-groups-1.4 bench-random-1.4 xcheck-1.4
+bench-1.4: release-1.2-sources
+	$(R14_BENCH) BENCH_BUILD=$(abspath build/tb/poppy-1.4) tools/run_bench.sh -s poppy all
+
+bench-verilator-1.4: release-1.2-sources
+	$(R14_BENCH) BENCH_BUILD=$(abspath build/tb/verilator-1.4) tools/run_bench.sh -s verilator all
+
+bench-groups-1.4: release-1.2-sources
+	$(R14_BENCH) BENCH_BUILD=$(abspath build/tb/poppy-1.4-g2) tools/run_bench.sh -s poppy -g 2 workload lossless clip,done \
+	    resets,feedthrough reset_sweep
+	$(R14_BENCH) BENCH_BUILD=$(abspath build/tb/poppy-1.4-g3) tools/run_bench.sh -s poppy -g 3 workload lossless clip,done \
+	    resets,feedthrough reset_sweep
+
+bench-random-1.4: release-1.2-sources
+	$(R14_BENCH) BENCH_BUILD=$(abspath build/tb/poppy-1.4-r7) tools/run_bench.sh -s poppy -r 7 resets,feedthrough reset_sweep
+	$(R14_BENCH) BENCH_BUILD=$(abspath build/tb/poppy-1.4-r11) tools/run_bench.sh -s poppy -r 11 resets,feedthrough workload
+
+xcheck-1.4: release-1.2-sources
+	$(R14_BENCH) BENCH_BUILD=$(abspath build/tb/poppy-1.4-x) tools/run_bench.sh -s poppy resets,feedthrough regs
+
 # Resets from random start states
 bench-random:
 	tools/run_bench.sh -s poppy -r 7 resets reset_sweep feedthrough

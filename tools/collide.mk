@@ -7,7 +7,7 @@ COLLIDE_MK := 1
 
 COLLIDE_RUNS     := update clips
 COLLIDE_PERIOD   := 7.692
-COLLIDE_RELEASES := 1.2:build/release_1_2/rtl 1.3:release/1.3/rtl
+COLLIDE_RELEASES := 1.2:build/release_1_2/rtl 1.3:release/1.3/rtl 1.4:release/1.4/rtl
 COLLIDE_SRAM     := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 COLLIDE_CELLS    := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 COLLIDE_BAD      := build/collide
@@ -53,7 +53,7 @@ command="poppy sim -f $$build/files.f --top snipefly_collide_tb --timescale 1ns/
 endef
 
 # --------------------------------------------------------------------------
-#  Both runs on releases 1.2 and 1.3
+#  Both runs on releases 1.2, 1.3 and 1.4
 # --------------------------------------------------------------------------
 
 bench-collide: release-1.2-sources
