@@ -4,6 +4,7 @@
 
 PROJECT_DIR := $(abspath .)
 SIGNOFF_CFG := signoff/snipefly_1_3.toml
+SIGNOFF_CFG_1_4 := signoff/snipefly_1_4.toml
 SIGNOFF_OUT := build/signoff
 
 .PHONY: all test signoff-bench signoff-bench-seed2 early signoff clean-signoff
@@ -14,6 +15,7 @@ include model/Makefile.inc
 include flow/flow.mk
 include flow/release_1_3.mk
 include flow/release_1_3_1.mk
+include flow/release_1_4.mk
 include tools/bench.mk
 include tools/collide.mk
 include tools/abort.mk
@@ -45,8 +47,11 @@ SIGNOFF_CFG_1_2 := signoff/snipefly_1_2.toml
 # Lock, design files, the testbench, coverage and mutants on release 1.3's
 # RTL with the locked testbench, with the mutant check's default and second
 # draw, and the same on release 1.2's RTL
-.PHONY: signoff-bench-1.2 signoff-bench-seed2-1.2
+.PHONY: signoff-bench-1.3 signoff-bench-1.2 signoff-bench-seed2-1.2
 signoff-bench: release-1.2-sources
+	signoff run $(SIGNOFF_CFG_1_4) --only lock,design,bench,coverage,mutants -j 4 --out $(SIGNOFF_OUT)/bench_1_4
+
+signoff-bench-1.3: release-1.2-sources
 	signoff run $(SIGNOFF_CFG) --only lock,design,bench,coverage,mutants -j 4 --out $(SIGNOFF_OUT)/bench_1_3
 
 signoff-bench-seed2: release-1.2-sources
@@ -59,10 +64,13 @@ signoff-bench-seed2-1.2: release-1.2-sources
 	signoff run $(SIGNOFF_CFG_1_2) --only lock,design,bench,coverage,mutants --seed 2 -j 4 --out $(SIGNOFF_OUT)/bench_seed2
 
 # Constraints and taps on the placed design, in every mode and corner:
-# release 1.3.1's placement, release 1.3's, and release 1.0's, which
-# release 1.1's settings time
-.PHONY: early-1.3 early-1.0
-early: release-1.2-sources $(R131_BUILD)/placed.def
+# release 1.4's placement, release 1.3.1's, release 1.3's, and release
+# 1.0's, which release 1.1's settings time
+.PHONY: early-1.3.1 early-1.3 early-1.0
+early: release-1.2-sources $(R14_BUILD)/placed.def
+	signoff run $(SIGNOFF_CFG_1_4) --early $(R14_BUILD)/placed.def -j 4 --out $(SIGNOFF_OUT)/early_1_4
+
+early-1.3.1: release-1.2-sources $(R131_BUILD)/placed.def
 	signoff run $(SIGNOFF_CFG_1_3_1) --early $(R131_BUILD)/placed.def -j 4 --out $(SIGNOFF_OUT)/early_1_3_1
 
 early-1.3: release-1.2-sources $(R13_BUILD)/placed.def
@@ -91,9 +99,30 @@ signoff-1.3: final-1.3 synth-1.3 release-1.2-sources views-1.3
 signoff-record-1.3: final-1.3 synth-1.3 release-1.2-sources views-1.3
 	signoff run $(SIGNOFF_CFG) --record -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/full_1_3
 
-# The release on offer is release 1.3.1.
-signoff: signoff-1.3.1
-signoff-record: signoff-record-1.3.1
+# The release on offer is release 1.4.
+signoff: signoff-1.4
+signoff-record: signoff-record-1.4
+
+# Release 1.4, the mended RTL of the register port and resets, laid out by
+# release 1.3.1's flow, with release 1.3.1's own checks and those of the
+# mended faults: the aborted-access bench and the reach of each reset
+SIGNOFF_1_4_RTL_CHECKS = bench-abort bench-abort-negative reset-reach reset-reach-negative
+
+.PHONY: views-1.4 signoff-1.4 signoff-record-1.4 signoff-1.4-checks
+views-1.4: final-1.4
+	$(MAKE) RELEASE=1.4 $(FLOW_BUILD)/views_1_4/snipefly_fast.lib
+
+signoff-1.4: final-1.4 synth-1.4 release-1.2-sources views-1.4
+	signoff run $(SIGNOFF_CFG_1_4) --release -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/full_1_4; status=$$?; \
+	$(MAKE) -k RELEASE=1.4 signoff-1.4-checks || status=1; exit $$status
+
+signoff-1.4-checks:
+	$(MAKE) -k views-check views-check-negative checks scan-enable-timing-negative flow-gate check-floorplan-routed \
+	    equiv-1.4 gate-enable-timing-1.4 check-dropin ir-feed em-feed clock-budget $(SPARE_CHECKS) \
+	    $(SIGNOFF_1_4_RTL_CHECKS)
+
+signoff-record-1.4: final-1.4 synth-1.4 release-1.2-sources views-1.4
+	signoff run $(SIGNOFF_CFG_1_4) --record -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/full_1_4
 
 # Release 1.3.1, release 1.3's synthesis laid out anew with spare cells and
 # a clock tree rebuilt to its insertion limit, with the same own checks as
@@ -145,8 +174,12 @@ signoff-1.0: final
 # four at once, the latch-up rules in parts of their own; with two or fewer
 # it runs the deck whole on one core, which took over five hours here. Each
 # part holds 2 to 4 GB.
-.PHONY: full-drc full-drc-1.3.1 full-drc-1.3 full-drc-1.2 full-drc-1.1 full-drc-1.0
-full-drc: full-drc-1.3.1
+.PHONY: full-drc full-drc-1.4 full-drc-1.3.1 full-drc-1.3 full-drc-1.2 full-drc-1.1 full-drc-1.0
+full-drc: full-drc-1.4
+
+full-drc-1.4: final-1.4
+	signoff run signoff/snipefly_full_drc.toml -D layout=release_1_4 -D synth=synth_1_4 --only drc -j 8 \
+	    --out $(SIGNOFF_OUT)/full_drc_1_4
 
 full-drc-1.3.1: final-1.3.1
 	signoff run signoff/snipefly_full_drc.toml -D layout=release_1_3_1 -D synth=synth_1_3 --only drc -j 8 \
@@ -206,6 +239,17 @@ power-breakdown-whole-1.3.1:
 power-breakdown-window-1.3.1:
 	$(MAKE) power-breakdown POWER_SIGNOFF=$(SIGNOFF_OUT)/full_1_3_1 POWER_OUT=build/power_window_1_3_1 POWER_WHATIF=0
 
+# The same for release 1.4
+.PHONY: power-whole-1.4 power-breakdown-whole-1.4 power-breakdown-window-1.4
+power-whole-1.4: final-1.4 synth-1.4 views-1.4
+	signoff run signoff/snipefly_1_4_whole.toml --only power,slack -j 4 --out $(SIGNOFF_OUT)/power_whole_1_4
+
+power-breakdown-whole-1.4:
+	$(MAKE) power-breakdown POWER_SIGNOFF=$(SIGNOFF_OUT)/power_whole_1_4 POWER_OUT=build/power_whole_1_4 POWER_WHATIF=0
+
+power-breakdown-window-1.4:
+	$(MAKE) power-breakdown POWER_SIGNOFF=$(SIGNOFF_OUT)/full_1_4 POWER_OUT=build/power_window_1_4 POWER_WHATIF=0
+
 # The breakdown of release 1.3's signed-off power, over the window
 .PHONY: power-breakdown-window-1.3
 power-breakdown-window-1.3:
@@ -215,18 +259,18 @@ power-breakdown-window-1.3:
 # Tests run on every landing
 # ----------------------------------------------------------------------------
 
-# The RTL checks of release 1.3 with the locked testbench come first, with
-# the collision tests on releases 1.2 and 1.3 and the formal proofs, then
-# release 1.3's flow at full size through detailed routing with the checks
-# on each stage's layout.
-test: model-check model-fault-check signoff-bench bench-groups-1.3 bench-random-1.3 xcheck-1.3 \
-    xcheck-negative bench-collide bench-collide-negative formal-mutant99 formal-mutant99-negative \
-    formal-mutant23 formal-mutant23-negative
-	$(MAKE) synth-1.3 equiv-synth-1.3
-	$(MAKE) place-1.3.1 check-floorplan-1.3.1 check-floorplan-negative-1.3.1 early checks-placed
-	$(MAKE) final-1.3.1 equiv-1.3.1 flow-gate flow-gate-negative check-floorplan-routed check-floorplan-routed-negative \
-	    scan-shift checks-negative check-dropin-layout check-dropin-negative gate-enable-timing-1.3.1 \
-	    gate-enable-timing-negative-1.3.1 spare-reach spare-reach-negative
+# The RTL checks of release 1.4 with the locked testbench come first, with
+# the collision tests on releases 1.2, 1.3 and 1.4, the aborted-access bench,
+# the reach of each reset and the formal proofs, then release 1.4's flow at
+# full size through detailed routing with the checks on each stage's layout.
+test: model-check model-fault-check signoff-bench bench-groups-1.4 bench-random-1.4 xcheck-1.4 \
+    xcheck-negative bench-collide bench-collide-negative bench-abort bench-abort-negative reset-reach \
+    reset-reach-negative formal-mutant99 formal-mutant99-negative formal-mutant23 formal-mutant23-negative
+	$(MAKE) synth-1.4 equiv-synth-1.4
+	$(MAKE) place-1.4 check-floorplan-1.4 check-floorplan-negative-1.4 early checks-placed
+	$(MAKE) final-1.4 equiv-1.4 flow-gate flow-gate-negative check-floorplan-routed check-floorplan-routed-negative \
+	    scan-shift checks-negative check-dropin-layout check-dropin-negative gate-enable-timing-1.4 \
+	    gate-enable-timing-negative-1.4 spare-reach spare-reach-negative
 
 # ----------------------------------------------------------------------------
 # Gate on the flow's last layout

@@ -16,7 +16,12 @@ set_routing_layers -clock Metal3-$::env(MAX_ROUTING_LAYER)
 # Metal3 and Metal5 across them, and the die-edge ring is the only vertical
 # way past a macro column. Both layers of each direction therefore keep a
 # small reserve, which the detailed router was seen to need no more than.
-set_global_routing_layer_adjustment Metal2 0.4
+# A flow that sets METAL2_ROUTE_RESERVE keeps that share instead.
+set metal2_reserve 0.4
+if {[info exists ::env(METAL2_ROUTE_RESERVE)]} {
+    set metal2_reserve $::env(METAL2_ROUTE_RESERVE)
+}
+set_global_routing_layer_adjustment Metal2 $metal2_reserve
 set_global_routing_layer_adjustment Metal3 0.05
 set_global_routing_layer_adjustment Metal4 0.1
 set_global_routing_layer_adjustment Metal5 0.05

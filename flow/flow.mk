@@ -19,10 +19,10 @@ ECO_LOGS    = $(ORFS_WORK)/logs/ihp-sg13g2/snipefly/$(ECO_VARIANT)
 ECO_BUILD   = $(FLOW_BUILD)/release_1_1
 
 # The release whose layout the views, the timing classes, the pictures and
-# the project's checks read: 1.3.1 unless RELEASE names 1.1, 1.2 or 1.3.
-# The layout steps of releases 1.3 and 1.3.1 leave one log, which joins
-# those of their routing stages.
-RELEASE ?= 1.3.1
+# the project's checks read: 1.4 unless RELEASE names 1.1, 1.2, 1.3 or
+# 1.3.1. The layout steps of releases 1.3, 1.3.1 and 1.4 leave one log,
+# which joins those of their routing stages.
+RELEASE ?= 1.4
 ifeq ($(RELEASE),1.1)
 RELEASE_VARIANT = $(ECO_VARIANT)
 RELEASE_DIR     = $(ECO_BUILD)
@@ -33,6 +33,11 @@ RELEASE_VARIANT = $(METAL_VARIANT)
 RELEASE_DIR     = $(METAL_BUILD)
 RELEASE_STAGE   = eco_metal
 RELEASE_EQUIV   = equiv-1.2
+else ifeq ($(RELEASE),1.4)
+RELEASE_VARIANT = release_1_4
+RELEASE_DIR     = $(FLOW_BUILD)/release_1_4
+RELEASE_STAGE   = layout
+RELEASE_EQUIV   = equiv-1.4
 else ifeq ($(RELEASE),1.3.1)
 RELEASE_VARIANT = release_1_3_1
 RELEASE_DIR     = $(FLOW_BUILD)/release_1_3_1
@@ -45,7 +50,7 @@ RELEASE_STAGE   = layout
 RELEASE_EQUIV   = equiv-1.3
 endif
 # Suffix of the folders of a new layout's views, checks and sign-off runs
-RELEASE_SUFFIX  = $(if $(filter 1.3,$(RELEASE)),_1_3,$(if $(filter 1.3.1,$(RELEASE)),_1_3_1,))
+RELEASE_SUFFIX  = $(if $(filter 1.3 1.3.1 1.4,$(RELEASE)),_$(subst .,_,$(RELEASE)),)
 RELEASE_REPORTS = $(ORFS_WORK)/reports/ihp-sg13g2/snipefly/$(RELEASE_VARIANT)
 RELEASE_LOGS    = $(ORFS_WORK)/logs/ihp-sg13g2/snipefly/$(RELEASE_VARIANT)
 FLOW_SCRIPTS = $(addprefix $(FLOW_DIR)/,config.mk geometry.tcl floorplan.tcl tracks.tcl pins.tcl \

@@ -54,3 +54,22 @@ if {[llength $left]} {
     error "sequential cells without a scan twin: [lrange $left 0 9]"
 }
 puts "Scan: $swapped flip-flops swapped for scan twins, enable on [$scan_enable getName]"
+
+# Synchronizer pairs
+# A buffer between a synchronizer's two stages shortens the time that the
+# first stage has to settle, and the chain stitch needs the pair adjacent,
+# so the net between them is kept as it is where SYNC_NETS_FIXED is set.
+if {[info exists ::env(SYNC_NETS_FIXED)] && $::env(SYNC_NETS_FIXED)} {
+    set fixed 0
+    foreach inst [$block getInsts] {
+        if {![string match *sync_stage1* [$inst getName]]} continue
+        if {![[$inst getMaster] isSequential]} continue
+        set q_net [[$inst findITerm Q] getNet]
+        if {$q_net eq "NULL"} {
+            error "scan: synchronizer stage [$inst getName] has no output net"
+        }
+        $q_net setDoNotTouch 1
+        incr fixed
+    }
+    puts "Scan: $fixed synchronizer nets kept from buffering"
+}

@@ -151,7 +151,13 @@ dict for {name record} $flops {
         }
     }
     if {$second eq ""} {
-        error "scan: synchronizer stage $name has no second stage"
+        set sinks {}
+        if {$q_net ne "NULL"} {
+            foreach iterm [$q_net getITerms] {
+                lappend sinks "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+            }
+        }
+        error "scan: synchronizer stage $name has no second stage among the scan flops, Q drives: $sinks"
     }
     if {[lindex [dict get $flops $second] 1] ne [lindex $record 1]} {
         error "scan: $name and $second are in different domains"
@@ -321,7 +327,10 @@ dict for {chain record} $chains {
         lassign [dict get $flops $name] inst domain x y
         set data [$inst findITerm SCD]
         if {[$data getNet] ne "NULL"} { $data disconnect }
+        set fixed [$previous isDoNotTouch]
+        if {$fixed} { $previous setDoNotTouch 0 }
         $data connect $previous
+        if {$fixed} { $previous setDoNotTouch 1 }
         if {$last_x ne ""} {
             set length_um [expr {$length_um + double(abs($x - $last_x) + abs($y - $last_y)) / $dbu}]
         }

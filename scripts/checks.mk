@@ -7,7 +7,7 @@ include $(PROJECT_DIR)/tools/checks_tools.mk
 
 CHECKS_DIR    = $(PROJECT_DIR)/scripts
 DFT_BUILD     = $(PROJECT_DIR)/build/dft
-# Releases 1.3 and 1.3.1 are laid out in flow variants of their own; the
+# Releases 1.3, 1.3.1 and 1.4 are laid out in flow variants of their own; the
 # earlier releases start from release 1.0's.
 CHECK_VARIANT = $(if $(RELEASE_SUFFIX),$(RELEASE_VARIANT),base)
 FLOW_RESULTS  = $(FLOW_BUILD)/orfs/results/ihp-sg13g2/snipefly/$(CHECK_VARIANT)

@@ -11,7 +11,7 @@ DROPIN_REF_DEF       = build/flow/release_1_2/snipefly.def
 DROPIN_LEF ?= build/flow/views$(RELEASE_SUFFIX)/snipefly.lef
 DROPIN_DEF ?= build/flow/$(RELEASE_VARIANT)/snipefly.def
 
-DROPIN_DIR      = build/dropin$(if $(filter 1.3.1,$(RELEASE)),_1_3_1,)
+DROPIN_DIR      = build/dropin$(if $(filter 1.3.1 1.4,$(RELEASE)),_$(subst .,_,$(RELEASE)),)
 DROPIN_NEGATIVE = $(DROPIN_DIR)/negative
 DROPIN          = $(CHECKS_PYTHON) scripts/check_dropin.py
 comma          := ,

@@ -14,7 +14,7 @@ FEED_DEF    = build/flow/$(RELEASE_VARIANT)/snipefly.def
 FEED_VIEWS  = signoff/snipefly_views$(if $(filter 1.1,$(RELEASE)),,$(if $(filter 1.2,$(RELEASE)),_1_2,$(RELEASE_SUFFIX))).toml
 FEED_OUT    = build/signoff/ir_feed$(RELEASE_SUFFIX)
 FEED_CASES  = build/signoff/ir_feed_negative$(RELEASE_SUFFIX)
-# Releases 1.3 and 1.3.1 take their power over the workload window, as they
+# Releases 1.3, 1.3.1 and 1.4 take their power over the workload window, as they
 # sign off.
 FEED_WINDOW = $(if $(RELEASE_SUFFIX),--window workload_from_ns workload_to_ns,)
 FEED_POINTS = $(CHECKS_PYTHON) scripts/feed_points.py $(FEED_DEF) \

@@ -7,11 +7,11 @@ SPARES_WORK   = $(SPARES_BUILD)/orfs
 SPARES_INPUT  = $(SPARES_WORK)/results/ihp-sg13g2/snipefly/base
 
 # The routed database of release 1.0 for the trial, and the layout of the
-# release for the check: release 1.1's ECO placed its spares, and release
-# 1.3.1's clock stage its own
+# release for the check: release 1.1's ECO placed its spares, and the clock
+# stage of releases 1.3.1 and 1.4 their own
 SPARES_BASE   ?= $(ORFS_RESULTS)
 SPARES_DEF    ?= $(RELEASE_DIR)/snipefly.def
-SPARES_REPORT ?= $(if $(filter 1.3.1,$(RELEASE)),$(RELEASE_REPORTS),$(ECO_REPORTS))/spares.rpt
+SPARES_REPORT ?= $(if $(filter 1.3.1 1.4,$(RELEASE)),$(RELEASE_REPORTS),$(ECO_REPORTS))/spares.rpt
 
 SPARE_REACH     = 300
 SPARE_MIN_COUNT = 940
@@ -88,6 +88,6 @@ $(SPARES_BUILD)/spares_small.png: $(SPARES_BUILD)/spares.png
 # placed the spares
 spares-table: $(RELEASE_DIR)/snipefly.gds
 	mkdir -p $(SPARES_BUILD)
-	$(CHECKS_PYTHON) $(CHECKS_DIR)/spares_table.py $(if $(filter 1.3.1,$(RELEASE)),--no-clock) $(SPARES_REPORT) \
+	$(CHECKS_PYTHON) $(CHECKS_DIR)/spares_table.py $(if $(filter 1.3.1 1.4,$(RELEASE)),--no-clock) $(SPARES_REPORT) \
 	    > $(SPARES_BUILD)/clusters.rst
 	wc -l $(SPARES_BUILD)/clusters.rst
