@@ -9,6 +9,25 @@ name    = "snipefly-1.4"
 include = ["signoff/snipefly.limits.toml", "signoff/snipefly_base.toml", "signoff/snipefly_views_1_4.toml"]
 
 # ----------------------------------------------------------------------------
+# Reset outputs
+# ----------------------------------------------------------------------------
+# afe_ready, dlt_valid, ft_out_valid and rp_ack must be low while their
+# reset input is low, and the port learns of a core reset from core_up, so
+# these registers take a copy of the reset that falls with the input at
+# once and rises only with the domain's synchronized reset (the input AND
+# the second stage), which the reset scheme can't follow. No other register
+# reads them, and make reset-reach checks that the input reaches no other
+# storage within a cycle. The rp_irq synchronizer takes the same copy and
+# stays under the reset scheme.
+[[crossing]]
+scheme = "other"
+from   = ["rst_n", "reg_rst_n"]
+to     = ["u_raw_writer.afe_ready", "u_delta.dlt_valid", "u_feedthrough.ft_stage1_valid",
+          "u_feedthrough.ft_stage2_valid", "u_reg_port.rp_ack", "u_reg_port.core_up"]
+modes  = ["func"]
+reason = "outputs low at once in reset, released by the second synchronizer stage through an AND with the input"
+
+# ----------------------------------------------------------------------------
 # Power
 # ----------------------------------------------------------------------------
 # Power is taken over the workload window, from the first scan header to the

@@ -58,5 +58,6 @@ reason = "read data held from before the acknowledge toggle until the next reque
 [[crossing]]
 scheme = "reset"
 from   = ["rst_n", "reg_rst_n"]
+to     = ["*sync_stage1", "*sync_stage2"]
 modes  = ["func"]
 reason = "asynchronous resets, released through a two-stage synchronizer in each domain"
