@@ -467,3 +467,95 @@ severity, the fix and the run or test that covers it, as in section 2.
        section 12.2; integration notes, section 11).
      - ``make spare-reach`` and its negative target; the scan shift of
        every chain.
+
+4. Release 1.4
+==============
+
+Release 1.3.1 was read again at its register port and resets, and the
+findings below came of it. The last four arose while release 1.4 was
+made. Each gives the failing case, its severity, the fix and the test or
+run that covers it, as in section 2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R14-01
+     - A reset aborts a request, and the next access writes 0xFF to
+       ``STATUS``. The write clears the ``PORT_ABORT`` that the same
+       access set in its first cycle, so firmware never repeats the lost
+       access.
+     - high
+     - The clear of bit 5 is masked while the access is the one after an
+       abort (specification, section 13.1).
+     - ``make bench-abort``, run ``status_write``; its negative on
+       release 1.3.
+   * - R14-02
+     - ``rst_n`` aborts a request, then ``reg_rst_n`` is pulsed alone
+       before the next access. The port's reset clears the pending
+       report, and ``STATUS.PORT_ABORT`` stays 0.
+     - high
+     - The pending report is cleared only while both resets are low.
+     - ``make bench-abort``, run ``core_then_port``; its negative on
+       release 1.3.
+   * - R14-03
+     - ``rst_n`` falls 0.4 to 0.8 ns after the edge that starts a bank
+       write. The bank control registers clear at once, within the
+       macro's hold time, and a baseline or coefficient word is written
+       at a mixed address.
+     - high
+     - Both edges of each reset pass the synchronizer, and the bank
+       control registers take the reset at the clock edge (specification,
+       section 13.2).
+     - ``make reset-reach``, both rules; its negative on release 1.3.
+   * - R14-04
+     - A reset falls just before the edge at which a crossing register
+       loads. The fall reaches the loading registers at different times,
+       and one access takes the fields of two requests, or a read is
+       acknowledged with part of its data.
+     - high
+     - As R14-03, and a request passes to the crossing two ``reg_clk``
+       edges after the port takes it, gated by the synchronized port
+       reset.
+     - ``make reset-reach``, rule 1, cases port and core; the locked
+       ``reset_sweep`` run.
+   * - R14-05
+     - With the port reset synchronized, a request already high when
+       ``reg_rst_n`` falls, before any edge has seen it, was passed and
+       performed, against the block interface, section 5.1.
+     - high
+     - The two-edge delay of the pass above, found by the locked
+       ``reset_sweep`` run on the first version of release 1.4's RTL.
+     - The locked ``reset_sweep`` run at G = 2, 3 and 4.
+   * - R14-06
+     - ``STATUS.DONE`` was set from the output copy of ``dlt_valid``,
+       which falls at once with ``rst_n``, so a core reset reached
+       ``status_sticky`` within the cycle.
+     - medium
+     - ``DONE`` is set from the delta stage's own valid.
+     - ``make reset-reach``, rule 1, case core.
+   * - R14-07
+     - The timing repair of global placement buffered the net between
+       the two stages of a reset synchronizer, so the first stage fed a
+       buffer, and the chain stitch stopped.
+     - low
+     - The nets behind the synchronizers' first stages are kept from
+       buffering in release 1.4's flow.
+     - The chain stitch's own check; the scan shift of every chain.
+   * - R14-08
+     - The sign-off command's crossing check refuses the copies of the
+       resets that fall at once, since a reset input may reach only
+       synchronizer chains, and ``afe_ready``, ``dlt_valid``, the
+       pass-through's valid stages, ``rp_ack`` and ``core_up`` are not.
+     - medium
+     - Their release passes the synchronizer's second stage, so they are
+       listed under the command's ``other`` scheme with that reason, which
+       it takes unverified. A reset pulse shorter than two clock periods,
+       below the interface's minimum, would release them at once.
+     - ``make reset-reach``, which holds the reset inputs to those
+       registers and the synchronizers' first stages.

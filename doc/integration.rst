@@ -227,8 +227,9 @@ not modelled, and only static drop at the typical corner was analysed.
 4. Clocks
 =========
 
-``clk`` runs at 130 MHz and ``reg_clk`` at 50 MHz, asynchronous to each
-other. Both run at 25 MHz in scan shift. The insertion delay from each
+``clk`` and ``reg_clk`` are asynchronous to each other and run at the
+periods that the block interface, section 1, allows, at most 130 MHz and
+50 MHz. Both run at 25 MHz in scan shift. The insertion delay from each
 clock port to the registers, for the chip's clock balancing, is listed
 below for release 1.1 (run R18) on the extracted parasitics. The ECO's
 registers and spare flops left every figure as it was in release 1.0
@@ -279,13 +280,17 @@ other ports, and every port in shift   own clock    40%         50%
 5. Resets
 =========
 
-``rst_n`` and ``reg_rst_n`` are asynchronous, active low, and must each stay
-low for at least 80 ns with both clocks running. At power-up both are
-asserted together, which also clears the register-port crossing. Either may
-later be pulsed alone; the block interface, section 6, gives the effect of
-each. Each is released through a two-stage synchronizer in its domain, and
-the block's SDC bounds each port path by one core period (7.692 ns) from
-the mean clock arrival, which the chip must keep on its side.
+``rst_n`` and ``reg_rst_n`` are active low and may fall and rise at any time.
+Each must stay low for at least 4 ``reg_clk`` periods (80 ns at 50 MHz) with
+both clocks running. At power-up both are asserted together, which also
+clears the register-port crossing. Either may later be pulsed alone, and the
+block interface, section 6, gives the effect of each. Each passes a
+two-stage synchronizer in its domain for its assertion and for its release,
+so the block's registers take and leave the reset at clock edges. Only
+``afe_ready``, ``dlt_valid``, ``ft_out_valid``, ``rp_ack`` and ``rp_irq`` go
+low at once. The block's SDC bounds each port path by one core period
+(7.692 ns) from the mean clock arrival, which the chip must keep on its
+side.
 
 6. Feed-through
 ===============
@@ -338,7 +343,8 @@ Firmware must observe four rules that follow from the block interface.
   cannot be written, and such writes set ``STATUS.REJECTED``. Load a spare
   set and switch to it by the header's set index.
 * Scans decode without loss when they start at least 11,520 / G cycles
-  apart, plus one cycle for each coefficient bank access during the scan.
+  apart, plus one cycle for each register access that reaches a
+  coefficient bank during the scan (block interface, section 3.4).
 * After ``STATUS.PORT_ABORT``, the access that was acknowledged without
   confirmation must be repeated. It was performed at most once.
 

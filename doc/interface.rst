@@ -17,9 +17,9 @@ rising edge of its clock.
 =================  =====  ======  ========  ===========================================
 Port               Dir    Width   Clock     Function
 =================  =====  ======  ========  ===========================================
-``clk``            in     1                 core clock, 130 MHz
+``clk``            in     1                 core clock, up to 130 MHz
 ``rst_n``          in     1                 core reset, active low
-``reg_clk``        in     1                 register-port clock, 50 MHz
+``reg_clk``        in     1                 register-port clock, up to 50 MHz
 ``reg_rst_n``      in     1                 register-port reset, active low
 ``afe_valid``      in     1       clk       AFE beat valid
 ``afe_sop``        in     1       clk       beat is a scan header
@@ -46,6 +46,9 @@ Port               Dir    Width   Clock     Function
 ``scan_out``       out    8                 scan chain outputs
 =================  =====  ======  ========  ===========================================
 
+The period of ``clk`` may lie anywhere from 7.692 to 15 ns and that of
+``reg_clk`` from 20 to 50 ns. The two clocks are asynchronous to each other.
+
 Scan chains 0 to 6 hold the ``clk`` registers and chain 7 the ``reg_clk``
 registers. The chains are stitched after placement. In the RTL ``scan_in``
 is unread and ``scan_out`` is driven low.
@@ -62,9 +65,10 @@ The AFE stream and the delta stream are valid/ready streams. A beat is
 transferred on a rising ``clk`` edge where valid and ready are both high.
 A source holds its beat until it is transferred.
 
-``afe_ready`` is high whenever the ``clk`` domain is out of reset, so the AFE
-is never stalled. Beats that the block cannot use are accepted and dropped as
-section 4 states.
+``afe_ready`` is low while ``rst_n`` is low and rises at the third ``clk``
+edge after ``rst_n`` rises, so the first beat is transferred at the fourth.
+It then stays high and the AFE is never stalled. Beats that the block cannot
+use are accepted and dropped as section 4 states.
 
 2.2 AFE scan
 ------------
@@ -102,7 +106,9 @@ Scans are delivered in the order in which they were completed. When
 
 ``ft_out_valid`` and ``ft_out_data`` equal ``ft_in_valid`` and
 ``ft_in_data`` delayed by exactly two ``clk`` cycles. There is no
-handshake. While the ``clk`` domain is in reset ``ft_out_valid`` is low.
+handshake. ``ft_out_valid`` is low while ``rst_n`` is low, and the
+pass-through carries ``ft_in_*`` as sampled from the third ``clk`` edge after
+``rst_n`` rises.
 
 3. Decode
 =========
@@ -163,15 +169,17 @@ ever changed.
 --------------------------
 
 The array consumes 8 G coefficients a cycle. A scan takes 11,520 / G array
-cycles (2,880 at G = 4). The last delta word of a scan leaves within
-11,520 / G + 220 cycles of its last sample beat, with ``dlt_ready`` high and
-no register access to a coefficient bank during that time.
+cycles (2,880 at G = 4). A scan that finds no other scan queued or decoding
+at its last sample beat leaves its last delta word within 11,520 / G + 220
+cycles of that beat, with ``dlt_ready`` high and no register access to a
+coefficient bank in that time.
 
 The loader fetches the first line of the next queued scan while the last line
 of the current scan is decoded, so the array runs without a gap from scan to
 scan. Scans are decoded without loss when they start at least
 11,520 / G cycles apart (header to header), with ``dlt_ready`` high. Each
-register access to a coefficient bank during a scan adds one cycle to it.
+register access that reaches a coefficient bank during a scan adds one cycle
+to it. A rejected write or an access to a missing bank adds none.
 
 4. Scan acceptance
 ==================
@@ -179,8 +187,7 @@ register access to a coefficient bank during a scan adds one cycle to it.
 The block has two raw banks. A bank is free, being written, full (queued for
 decode) or being decoded, and is freed after the loader's last read of it.
 
-A header is handled as the table below states, checked from the top. The
-handling covers the header and every sample beat up to the next header.
+A header is handled as the table below states, checked from the top.
 
 =====================================  =========================================================
 Condition at the header                Result
@@ -191,17 +198,24 @@ no raw bank free                       scan dropped, ``STATUS.OVERRUN`` set, ``O
 otherwise                              scan written into the free bank with the lower number
 =====================================  =========================================================
 
-A header that arrives before the current scan's 480th sample cuts that scan
-short. The partial scan is discarded, its bank is freed, ``STATUS.TRUNCATED``
-is set and ``TRUNC_COUNT`` is incremented. The new header is then handled as
-above.
+A dropped scan (disabled, bad or overrun) takes every sample beat up to the
+next header without setting ``STATUS.STRAY``, and that header cuts nothing
+short.
+
+A header that arrives before the 480th sample of a scan that is being
+written cuts that scan short. The partial scan is discarded, its bank is
+freed, ``STATUS.TRUNCATED`` is set and ``TRUNC_COUNT`` is incremented. The
+new header is then handled as above, with that bank free.
 
 A sample beat that belongs to no scan (before the first header, or after the
 480th sample of a scan) is dropped and sets ``STATUS.STRAY``, except while
-``CTRL.ENABLE`` is 0.
+``CTRL.ENABLE`` is 0 at that beat.
 
 A scan is complete with its 480th sample, and is then queued for decode with
-its set and order index. ``ENABLE`` is read at the header only.
+its set and order index. A scan takes ``ENABLE`` at its header only.
+
+A header or sample beat changes ``STATUS`` and the counters at the ``clk``
+edge after the one that transfers it.
 
 MAX_SETS is 7 at G = 4, 5 at G = 3 and 3 at G = 2.
 
@@ -213,16 +227,23 @@ MAX_SETS is 7 at G = 4, 5 at G = 3 and 3 at G = 2.
 
 The port is a four-phase handshake on ``reg_clk``. The MCU raises
 ``rp_req`` with ``rp_we``, ``rp_addr`` and ``rp_wdata`` stable. The block
-performs the access and raises ``rp_ack``; for a read ``rp_rdata`` is valid
-while ``rp_ack`` is high. The MCU then drops ``rp_req``, and the block drops
-``rp_ack``. The request fields must not change while ``rp_req`` or
-``rp_ack`` is high.
+performs the access and raises ``rp_ack``, and for a read ``rp_rdata`` is
+valid while ``rp_ack`` is high. The MCU then drops ``rp_req``, and the block
+drops ``rp_ack`` at the first ``reg_clk`` edge at which ``rp_req`` is low.
+The request fields must not change while ``rp_req`` or ``rp_ack`` is high.
 
-An access is taken only on a new rise of ``rp_req``: after a reset of either
-domain, a request that is already high is acknowledged without an access,
-with ``rp_rdata`` at 0, and the next access sets ``STATUS.PORT_ABORT``.
-While the ``clk`` domain is in reset, a new request waits and is performed
-once it is out of reset.
+An access is taken only on a new rise of ``rp_req``. The port takes a request
+at the first ``reg_clk`` edge at which ``rp_req`` is high, provided that the
+``clk`` domain is out of reset and has answered the previous request. It
+passes the request to the ``clk`` domain two ``reg_clk`` edges later, if the
+synchronized port reset is still high then. A port reset that falls before
+the edge at which the port took the request therefore cancels it.
+
+After a reset of either domain, a request that is already high is
+acknowledged without an access, with ``rp_rdata`` at 0, and the next access
+sets ``STATUS.PORT_ABORT`` (section 5.2). A request cancelled by a port reset
+is acknowledged in this way. While the ``clk`` domain is in reset, a new
+request waits and is performed once it is out of reset.
 
 5.2 Register map
 ----------------
@@ -265,6 +286,18 @@ write to either ``COEF_BUSY`` or ``COEF_SPAN`` clears both. Writing 1 to a stick
 ``rp_irq`` is high while any sticky bit of ``STATUS`` is set with its bit of
 ``IRQ_ENABLE``. Entries j = 48 to 63 of each order table read 0 and ignore
 writes.
+
+``STATUS.PORT_ABORT`` reports a request that was acknowledged without an
+access (sections 5.1 and 6). The next access sets it in its own first cycle,
+before it is performed, so a read of ``STATUS`` by that access shows the bit
+and a write of 1 to it by that access leaves it set. A reset of either domain
+alone keeps a pending report, and only both resets low together clear it.
+
+``STATUS.DECODING`` is 1 from the second ``clk`` edge after a scan's 480th
+sample is transferred until the edge at which the last queued scan's last
+output is shifted, one edge before ``SCAN_COUNT`` counts it.
+``STATUS.RAWn_BUSY`` is 1 from the ``clk`` edge after the one that transfers
+the header claiming bank n until the bank is freed.
 
 ``ID.REVISION`` reads 2 in releases 1.2 and 1.3 and 1 in release 1.1;
 release 1.0 lists no such field and reads 0 there. Release 1.3 changes only
@@ -330,7 +363,8 @@ read ``DATA_HI``       returns the staged bits 63:32, then ``ADDR`` word + 1
 =====================  ===============================================================
 
 The word field wraps from 511 to 0, and the bank field of ``COEF_ADDR`` does
-not change. A coefficient bank number of 2G or more drops writes and reads 0.
+not change. A bank number of 2G or more drops writes, without ``REJECTED``,
+and reads 0.
 The word field steps after a ``DATA_HI`` access even where the write was
 rejected or dropped, so firmware that streams a set keeps its place.
 
@@ -361,8 +395,9 @@ scan cut short by a new header                            partial scan discarded
 A register write and a header that meet in the same cycle are ordered as
 follows. A write to a set, table or shift that is checked in the cycle before
 the header naming it is accepted is performed, and the header is then taken
-with the new value. A raw bank that is freed in the cycle in which a header
-arrives is not yet free for that header, which counts as an overrun.
+with the new value. A raw bank that the loader frees in the cycle in which a
+header arrives is not yet free for that header, which is an overrun if the
+other bank is busy.
 
 A register access is performed in one ``clk`` cycle, after the crossing and
 a decode cycle, and the port gives no fixed latency to that cycle. The table
@@ -380,8 +415,11 @@ a WC counter, an increment of it                          the count held before 
                                                           that cycle
 1 to a sticky bit of ``STATUS``, the event that sets it   the bit stays set (OVERRUN, BAD_HEADER, TRUNCATED,
                                                           STRAY, CLIPPED, DONE)
-``STATUS``, an access that sets REJECTED or PORT_ABORT    cannot occur: both are set by an access, and the port
-                                                          performs one access at a time
+``STATUS``, an access that sets REJECTED                  cannot occur, because only a write to a coefficient
+                                                          word, a set shift or an order table sets REJECTED,
+                                                          and the port performs one access at a time
+1 to ``STATUS.PORT_ABORT``, the same access setting it    the bit stays set, because the access sets it in its
+                                                          first cycle (section 5.2)
 ``IRQ_ENABLE``, a sticky bit being set                    both take effect; ``rp_irq`` follows the new enable
                                                           and the new bit from the next cycle
 ``CTRL.ENABLE``, an AFE header                            the header is handled with ENABLE as it was before the
@@ -400,9 +438,17 @@ both domains are out of reset.
 6. Resets
 =========
 
-Each clock domain has its own reset, asserted asynchronously and released
-through a two-stage synchronizer in its domain. ``test_mode`` bypasses the
-synchronizers.
+Each clock domain has its own reset input, which may fall and rise at any
+time. Each input passes a two-stage synchronizer in its own domain, for its
+assertion and for its release. The domain's registers take the reset from the
+second rising edge of their clock after the input falls, and leave it at the
+second rising edge after it rises. ``afe_ready``, ``dlt_valid`` and
+``ft_out_valid`` go low at once when ``rst_n`` falls, and ``rp_ack`` and
+``rp_irq`` go low at once when ``reg_rst_n`` falls. Every other register
+changes only at a clock edge, also when a reset falls. A core reset therefore
+changes no baseline or coefficient bank word other than by completing a
+write that the bank has already taken, and neither reset can load a crossing
+register within a cycle. ``test_mode`` bypasses the synchronizers.
 
 The register-port crossing (request and acknowledge toggles, their
 synchronizers, the held request and the held read data) is cleared only while
@@ -417,22 +463,29 @@ Reset                       Effect
 ``rst_n`` alone             ``clk`` logic reset: raw banks freed, queued and decoding scans lost,
                             registers and counters cleared, ``afe_ready``, ``dlt_valid`` and
                             ``ft_out_valid`` low. A register request in flight is acknowledged
-                            without confirmation and sets ``STATUS.PORT_ABORT`` with the next
-                            access; it was performed at most once. Baseline and coefficient
-                            bank contents are kept.
+                            normally, with its read data and no ``PORT_ABORT``, if the ``clk``
+                            domain completed its access before the port saw the core reset,
+                            which can happen only by the third ``reg_clk`` edge after
+                            ``rst_n`` falls. Otherwise it is acknowledged without
+                            confirmation, with ``rp_rdata`` at 0, and the next access sets
+                            ``STATUS.PORT_ABORT``. The access may then have been performed
+                            or not. Either way it was performed at most once. Baseline and
+                            coefficient bank contents are kept.
 ``reg_rst_n`` alone         port handshake reset, ``rp_ack`` and ``rp_irq`` low. The ``clk``
-                            domain goes on; a request already passed to it is performed once,
-                            and its acknowledge is discarded.
+                            domain goes on. A request already passed to it is performed once
+                            and its acknowledge is discarded, and one that the port took
+                            after ``reg_rst_n`` fell is cancelled (section 5.1).
 both                        all of the above, and the crossing cleared
 ==========================  ====================================================================
 
-Each reset must stay low for at least 4 ``reg_clk`` periods (80 ns) with both
-clocks running, so that the other domain's synchronizer sees it. At power-up
-both resets are asserted together. No port accepts a transfer while the logic
-behind it is in reset. A request that rises in the first ``reg_clk`` cycle
-after ``reg_rst_n`` ends is performed. One that rises while ``rst_n`` is low,
-or just after it ends, waits until the synchronized level shows the ``clk``
-domain out of reset, which takes at most 4 ``reg_clk`` cycles. The port sees
+Each reset must stay low for at least 4 ``reg_clk`` periods (80 ns at
+50 MHz) with both clocks running, so that its own synchronizer and the other
+domain's see it. At power-up both resets are asserted together. No port
+accepts a transfer while the logic behind it is in reset. A request that
+rises in the first ``reg_clk`` cycle after ``reg_rst_n`` ends is performed.
+One that rises while ``rst_n`` is low, or just after it ends, waits until the
+synchronized level shows the ``clk`` domain out of reset, at most three
+``clk`` periods and two ``reg_clk`` periods after ``rst_n`` rises. The port sees
 the fall of ``rst_n`` through the same synchronizer, so a request that rises
 within 3 ``reg_clk`` cycles after ``rst_n`` falls can be passed on and is then
 acknowledged as aborted, without an access.

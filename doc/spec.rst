@@ -131,9 +131,11 @@ Instance                   Use             Access
 3.1 Clocks
 ----------
 
-The two clocks are asynchronous. The register file, the tables and all SRAM
-traffic are in the ``clk`` domain. The ``reg_clk`` domain holds only the port
-handshake and its held request. Their constraints are listed below.
+The two clocks are asynchronous, and each may run at any period that the
+block interface, section 1, allows. The register file, the tables and all
+SRAM traffic are in the ``clk`` domain. The ``reg_clk`` domain holds only the
+port handshake and its held request. Their constraints, at the shortest
+periods, are listed below.
 
 ===========  ===========  ==========  ===========  ===============  ==============
 Clock        Port         Functional  Scan shift   Setup uncert.    Hold uncert.
@@ -159,13 +161,16 @@ bounded by ``set_max_delay -ignore_clock_latency`` of one core period
 3.3 Resets
 ----------
 
-Each domain has its own reset, asserted asynchronously and released by a
-two-stage synchronizer in its domain. The crossing registers are cleared only
+Each domain has its own reset input, which passes a two-stage synchronizer in
+its domain for its assertion and for its release, so the domain's registers
+take and leave the reset at clock edges. Only the outputs that must be low
+during a reset take it at once. The crossing registers are cleared only
 while both resets are low, so a reset of one domain never clears a register
 of the other domain and can never raise a strobe there. The port learns of a
-``clk`` reset through a synchronizer and ends a pending handshake without an
-access. The behaviour of each reset and the minimum length of 80 ns are
-given in the block interface, section 6.
+``clk`` reset through a synchronizer, and a request that the ``clk`` domain
+has not answered by then is acknowledged without confirmation. The behaviour
+of each reset and its minimum length are given in the block interface,
+section 6.
 
 3.4 Modes
 ---------
@@ -539,9 +544,9 @@ within 5% of the period (0.385 ns) before routing is started.
 6.1 Drain
 ---------
 
-The last delta word of a scan must leave within 11,520 / G + 220 cycles of
-the scan's last sample beat. The drain is made up as below, at G = 4 with an
-idle array.
+A scan that finds no other scan queued or decoding at its last sample beat
+must leave its last delta word within 11,520 / G + 220 cycles of that beat.
+The drain is made up as below, at G = 4 with an idle array.
 
 ==================================================  ================
 Step                                                Cycles
@@ -560,7 +565,8 @@ A raw bank is freed after the loader's last read of it, during the last line
 of its scan. With the next scan's first line fetched during that line, scans
 are decoded back to back, and scans that start at least 11,520 / G cycles
 apart (header to header) are decoded without loss with ``dlt_ready`` high.
-Each register access to a coefficient bank during a scan adds one cycle.
+Each register access that reaches a coefficient bank during a scan adds one
+cycle to it. A rejected write or an access to a missing bank adds none.
 
 6.3 Coefficient bandwidth
 -------------------------
@@ -1198,3 +1204,131 @@ with the buffer gate invariant, itself proved on both releases (run R37).
 The spare cells' reach is checked by ``make spare-reach``, the clock by
 the own clock report and ``make clock-budget``, and the drop-in by ``make
 check-dropin`` against release 1.2.
+
+13. Release 1.4
+===============
+
+Release 1.4 changes release 1.3.1's RTL at the register port and the
+resets, and is laid out anew by release 1.3.1's flow. Four faults of
+release 1.3.1 are mended, two in which the report of an aborted register
+access was lost and two in which a reset falling within a cycle reached
+the inputs of storage that it must not change. Its RTL is
+``release/1.4/rtl``, its flow ``flow/release_1_4.mk`` with
+``flow/config_1_4.mk``, and its sign-off configuration
+``signoff/snipefly_1_4.toml``, with release 1.3's limits, power window and
+goal. Its function, register map and ``ID`` value are release 1.3's
+otherwise.
+
+13.1 Faults and changes
+-----------------------
+
+The table below gives each fault with the case that shows it and the
+change that mends it.
+
+=====  ==========================================  ==========================================
+Fault  Case                                        Change
+=====  ==========================================  ==========================================
+1      The access after an abort writes 1 to       The clear of bit 5 is masked while the
+       ``STATUS.PORT_ABORT``. The bit is set in    access is the one after an abort, so the
+       the access's first cycle and cleared by     access sets the bit before it is performed
+       its write two cycles later, so firmware     and its own write leaves it set.
+       never learns of the lost access.
+2      An abort by ``rst_n``, then ``reg_rst_n``   The pending report (``aborted`` in
+       alone before the next access. The port's    ``sf_reg_port``) is cleared only while both
+       reset cleared the pending report.           resets are low.
+3      ``rst_n`` falls 0.4 to 0.8 ns after the     Both edges of each reset pass the
+       edge that starts a bank write. The bank     domain's two-stage synchronizer, and the
+       control registers were cleared at once,     bank control registers take the reset at
+       inside the macro's hold window (0.37 ns     the clock edge, so every macro pin changes
+       for ``A_MEN`` and ``A_WEN``, 0.85 ns for    only at a clock edge.
+       ``A_ADDR``), so a word could be written
+       at a mixed address.
+4      A reset falls just before the edge at       With both edges synchronized, no reset
+       which a crossing register loads. Its        reaches a crossing register within a
+       enable and data changed within the          cycle. A request passes to the crossing
+       registers' setup window, so one access      two ``reg_clk`` edges after the port takes
+       could take fields of two requests, or a     it, and only if the synchronized port
+       read be acknowledged with part of its       reset is still high then.
+       data.
+=====  ==========================================  ==========================================
+
+13.2 Resets
+-----------
+
+Each reset input is sampled by two flops of its domain without an
+asynchronous clear (``sf_reset_sync``), and their output resets the
+domain's registers. A reset input that falls at any time therefore clears
+the registers just after the second rising edge of their clock, where
+they change as at any other edge, and the crossing resets, taken from
+both inputs together, do the same. The release is unchanged, at the
+second edge after the input rises. The five outputs that must be low
+while their reset is low (``afe_ready``, ``dlt_valid``, ``ft_out_valid``,
+``rp_ack`` and ``rp_irq``) and ``core_up``, which the port synchronizes to
+learn of a core reset, take a copy that falls with the input at once and
+rises with the synchronized reset. ``afe_ready`` and ``dlt_valid`` are
+duplicated for this, since the block reads its own copies, and no other
+register reads these six.
+
+A register takes its reset up to two periods of its clock after the input
+falls (15.4 ns for ``clk`` at 130 MHz), which the minimum reset length of
+four ``reg_clk`` periods covers at every period that the block interface,
+section 1, allows. The bank control
+registers of the eleven macros take the synchronized reset as a data
+input, so no clear arc reaches a macro pin, and the end of a register
+access in the ``clk`` domain is gated by it in the same way, so that a
+core reset loads no part of it into the crossing.
+
+A request that is high when ``reg_rst_n`` falls, before any ``reg_clk``
+edge has seen it, must not be performed (block interface, section 5.1).
+The port still takes the request at its first edge, but passes it to the
+crossing two edges later and only if the synchronized port reset, which
+sampled the input at that first edge, is still high. Every register
+access therefore takes two ``reg_clk`` cycles more than in release 1.3.1.
+
+13.3 Layout
+-----------
+
+Release 1.4 keeps release 1.2's outline, macros, pins and grid, and
+release 1.3.1's floorplan, clock tree and spare cells. The clock balance
+reads the extracted arrivals of a first layout of release 1.4
+(``flow/clock_balance_1_4.tsv`` from the variant ``release_1_4_first``).
+Three settings differ from release 1.3.1:
+
+* The timing repair of global placement buffered the net between the two
+  stages of a reset synchronizer, which then fed the buffer alone, so the
+  nets behind every synchronizer's first stage are kept from buffering
+  (``SYNC_NETS_FIXED``).
+* Global routing kept tracks over capacity where the crossbar's mux trees
+  had landed beside the feed-through bus at the south-west corner of
+  coefficient bank 4, so the placer's routability mode aims at 90% of the
+  routing capacity (``-routability_target_rc_metric 0.9``).
+* Metal2 keeps 35% of its tracks for pin access in global routing, against
+  40% in the other releases, since the power recovery's route kept one
+  track over at the west edge of the east macro column.
+
+Run R41 gives the trials that led to these settings.
+
+13.4 Verification
+-----------------
+
+Release 1.4 is judged by the locked testbench, at G = 4 in the sign-off
+command and at G = 2 and 3 in the simulator, and by the collision bench.
+Two checks cover the mended faults. The testbench of aborted accesses
+(``make bench-abort``) covers faults 1 and 2, and must see both fail on
+release 1.3's RTL (``make bench-abort-negative``). Faults 3 and 4 lie in
+the timing of a reset's assertion, which no zero-delay simulation shows,
+so ``make reset-reach`` checks the RTL's structure instead: for each
+reset alone and both together, it follows the reset's assertion through
+logic and asynchronous clears to the storage inputs that it reaches
+within the cycle, and fails on any that the reset must not change. It
+also fails on a macro pin driven by a register with an asynchronous
+clear. Release 1.3's RTL fails it (``make reset-reach-negative``). Both
+run at G = 2, 3 and 4.
+
+The sign-off command's crossing check holds each reset input to reach
+only synchronizer chains. The copies of section 13.2 that fall at once
+reach ``afe_ready``, ``dlt_valid``, the pass-through's valid stages,
+``rp_ack`` and ``core_up`` outside such a chain, so its configuration
+lists those registers under a scheme that it takes on the reason alone
+and does not verify. ``make reset-reach`` stands in: it holds the reset
+inputs to reach no other register and no macro pin within a cycle.
