@@ -1,12 +1,12 @@
 # ==========================================================================
-#  abort.mk : aborted register accesses in Poppy
+#  abort.mk : aborted and held register accesses in Poppy
 # ==========================================================================
 
 ifndef ABORT_MK
 ABORT_MK := 1
 
 ABORT_FAULTS   := status_write core_then_port
-ABORT_CONTROLS := status_read port_then_core both_clear
+ABORT_CONTROLS := status_read port_then_core both_clear held_request
 ABORT_RUNS     := $(ABORT_FAULTS) $(ABORT_CONTROLS)
 ABORT_GROUPS   := 2 3 4
 ABORT_PERIOD   := 7.692
@@ -120,6 +120,49 @@ bench-abort-negative:
 	        fi; \
 	    done; \
 	done; \
+	$(abort_held_fault); \
 	exit $$failed
+
+# --------------------------------------------------------------------------
+#  Release 1.4 with rp_ack released under a held request
+# --------------------------------------------------------------------------
+
+ABORT_FAULT_RTL  := build/tb/abort-fault/rtl
+ABORT_RELEASED   := wire released  = ~port_idle & ~port_wait & ~rp_req;
+ABORT_UNHELD     := wire released  = ~port_idle & ~port_wait;
+ABORT_CAUGHT_held_request := of the hold with rp_req high;a held request was acknowledged twice;held_request: acknowledge not held in
+
+# The copy's sf_reg_port.v must differ from release 1.4's in that line
+# alone, or the case fails without a run.
+define abort_held_fault
+rtl=$(ABORT_FAULT_RTL); \
+rm -rf $$rtl; mkdir -p $$rtl; cp release/1.4/rtl/*.v $$rtl/; \
+sed -i 's/$(ABORT_RELEASED)/$(subst &,\&,$(ABORT_UNHELD))/' $$rtl/sf_reg_port.v; \
+changed=$$(diff release/1.4/rtl/sf_reg_port.v $$rtl/sf_reg_port.v | grep -c '^[<>]'); \
+if [ "$$changed" != 2 ] || ! grep -qF '$(ABORT_UNHELD)' $$rtl/sf_reg_port.v; then \
+    echo "ABORT NEGATIVE FAIL: sed left $$rtl/sf_reg_port.v with $$changed changed lines, expected 2"; \
+    failed=1; \
+else \
+    run=held_request; \
+    for groups in $(ABORT_GROUPS); do \
+        build=build/tb/abort-fault-g$$groups; \
+        $(abort_files); \
+        $(abort_judge); \
+        caught="$(ABORT_CAUGHT_held_request)"; missing=""; \
+        IFS=';'; for line in $$caught; do \
+            grep -qF "$$line" $$log || missing="$$line"; \
+        done; unset IFS; \
+        if [ $$passed -eq 0 ] && [ -z "$$missing" ]; then \
+            echo "ABORT NEGATIVE PASS: held_request fails on release 1.4 with rp_ack released under a held request at G = $$groups"; \
+            IFS=';'; for line in $$caught; do \
+                grep -hF "$$line" $$log | head -1 | sed 's/^/    /'; \
+            done; unset IFS; \
+        else \
+            echo "ABORT NEGATIVE FAIL: held_request did not fail on the faulty copy at G = $$groups with \"$${missing:-$$caught}\""; \
+            failed=1; \
+        fi; \
+    done; \
+fi
+endef
 
 endif
