@@ -1,5 +1,5 @@
 // ==========================================================================
-//  snipefly_abort_tb.sv : register accesses aborted by a reset
+//  snipefly_abort_tb.sv : aborted and held register accesses
 // ==========================================================================
 
 `timescale 1ns/1ps
@@ -12,8 +12,12 @@ module snipefly_abort_tb;
 
   localparam logic [9:0] A_ID        = 10'h000;
   localparam logic [9:0] A_CTRL      = 10'h001;
+  localparam logic [9:0] A_THRESH    = 10'h002;
   localparam logic [9:0] A_STATUS    = 10'h003;
   localparam logic [9:0] A_SET_SHIFT = 10'h010;
+  localparam logic [9:0] A_COEF_ADDR = 10'h020;
+  localparam logic [9:0] A_COEF_LO   = 10'h021;
+  localparam logic [9:0] A_COEF_HI   = 10'h022;
 
   localparam int S_BAD_HEADER = 1;
   localparam int S_TRUNCATED  = 2;
@@ -33,6 +37,11 @@ module snipefly_abort_tb;
   localparam int  GAP_MIN   = 2;
   localparam int  GAP_MAX   = 20;
   localparam int  SETTLE    = 6;
+
+  // Requests held high after their acknowledge
+  localparam int  HOLD_MIN    = 1;
+  localparam int  HOLD_MAX    = 20;
+  localparam int  HOLD_LISTED = 8;
 
   // ------------------------------------------------------------------------
   //  Ports
@@ -289,11 +298,19 @@ module snipefly_abort_tb;
   int  ack_limit    = 40;
   real request_time = 0.0;
   real ack_time     = 0.0;
+  int  held         = 0;
+  int  held_faults  = 0;
+  int  holds_seen [HOLD_MIN:HOLD_MAX];
 
-  // Four-phase transfer, raised at a reg_clk falling edge
-  task automatic reg_xfer(input bit write, input logic [9:0] addr, input logic [31:0] wdata,
+  // Four-phase transfer, raised at a reg_clk falling edge. With `hold` above
+  // 0 the request stays high for that many reg_clk cycles after rp_ack is
+  // seen, and rp_ack must then fall at the first edge with rp_req low.
+  task automatic reg_xfer(input bit write, input logic [9:0] addr, input logic [31:0] wdata, input int hold,
                           output logic [31:0] rdata);
-    int waited;
+    int    waited;
+    bit    strict;
+    string what;
+    string fault;
     if ($realtime != reg_fall)
       reg_next();
     rp_req   = 1'b1;
@@ -312,11 +329,39 @@ module snipefly_abort_tb;
     end while (rp_ack !== 1'b1);
     ack_time = $realtime;
     rdata = rp_rdata;
+
+    // hold after the acknowledge
+    fault = "";
+    if (hold > 0) begin
+      what = $sformatf("%s of %h held %0d reg_clk cycles", write ? "write" : "read", addr, hold);
+      held++;
+      holds_seen[hold]++;
+      for (int edge_count = 1; edge_count <= hold; edge_count++) begin
+        reg_next();
+        if (fault == "" && rp_ack !== 1'b1)
+          fault = $sformatf("rp_ack fell at reg_clk edge %0d of the hold with rp_req high", edge_count);
+        else if (fault == "" && rp_rdata !== rdata)
+          fault = $sformatf("rp_rdata changed from %h to %h at reg_clk edge %0d of the hold", rdata, rp_rdata,
+                            edge_count);
+      end
+
+      // A faulty hold still runs to its end, so that a second acknowledge
+      // of the same request shows in PORT_ABORT. Only the first faults are
+      // listed, and the run counts them all.
+      if (fault != "") begin
+        held_faults++;
+        if (held_faults <= HOLD_LISTED) fail({what, ": ", fault});
+      end
+    end
+    strict = (hold > 0) && (fault == "");
+
     rp_req = 1'b0;
     waited = 0;
     do begin
       reg_next();
       waited++;
+      if (strict && waited == 1 && rp_ack !== 1'b0)
+        fail($sformatf("%s: rp_ack still high at the first reg_clk edge with rp_req low", what));
       if (waited > ack_limit) begin
         fail($sformatf("rp_ack stayed high after rp_req fell (address %h)", addr));
         finish_bench();
@@ -332,6 +377,7 @@ module snipefly_abort_tb;
   bit          port_write  = 1'b0;
   logic [9:0]  port_addr   = 10'h0;
   logic [31:0] port_data   = 32'h0;
+  int          port_hold   = 0;
   logic [31:0] port_result = 32'h0;
   int          port_posted = 0;
   int          port_served = 0;
@@ -339,26 +385,47 @@ module snipefly_abort_tb;
   initial forever begin
     logic [31:0] data;
     wait (port_served != port_posted);
-    reg_xfer(port_write, port_addr, port_data, data);
+    reg_xfer(port_write, port_addr, port_data, port_hold, data);
     port_result = data;
     port_served = port_posted;
   end
 
-  task automatic port_call(input bit write, input logic [9:0] addr, input logic [31:0] data);
+  task automatic port_call(input bit write, input logic [9:0] addr, input logic [31:0] data, input int hold);
     port_write = write;
     port_addr = addr;
     port_data = data;
+    port_hold = hold;
     port_posted++;
     wait (port_served == port_posted);
   endtask
 
   task automatic wr(input logic [9:0] addr, input logic [31:0] data);
-    port_call(1'b1, addr, data);
+    port_call(1'b1, addr, data, 0);
   endtask
 
   task automatic rd(input logic [9:0] addr, output logic [31:0] data);
-    port_call(1'b0, addr, 32'h0);
+    port_call(1'b0, addr, 32'h0, 0);
     data = port_result;
+  endtask
+
+  function automatic int draw_hold();
+    return HOLD_MIN + rand_below(HOLD_MAX - HOLD_MIN + 1);
+  endfunction
+
+  task automatic held_wr(input logic [9:0] addr, input logic [31:0] data);
+    port_call(1'b1, addr, data, draw_hold());
+  endtask
+
+  task automatic held_rd(input logic [9:0] addr, output logic [31:0] data);
+    port_call(1'b0, addr, 32'h0, draw_hold());
+    data = port_result;
+  endtask
+
+  task automatic held_rd_expect(input logic [9:0] addr, input logic [31:0] want, input string what);
+    logic [31:0] data;
+    held_rd(addr, data);
+    if (data !== want)
+      fail($sformatf("%s: held read %h at %h, expected %h", what, data, addr, want));
   endtask
 
   task automatic rd_expect(input logic [9:0] addr, input logic [31:0] want, input string what);
@@ -693,6 +760,77 @@ module snipefly_abort_tb;
                            reset_name(!core_first || both_later, core_first || both_later)));
   endtask
 
+  // ========================================================================
+  //  Run: requests held high after their acknowledge
+  // ========================================================================
+
+  // Every held access must be performed exactly once. A second access of
+  // COEF_DATA_HI would step COEF_ADDR twice, and a second acknowledge of the
+  // same request would come without an access and set PORT_ABORT.
+  task automatic held_trial(input int slot);
+    int          banks;
+    logic [31:0] level;
+    logic [11:0] start;
+    logic [11:0] next;
+    logic [31:0] low_word;
+    logic [31:0] high_word;
+    logic [31:0] value;
+    string       what;
+    what = $sformatf("trial %0d", slot);
+    banks = 2 * int'(id_value[3:0]);
+
+    // identity and threshold
+    held_rd_expect(A_ID, id_value, {what, ": ID"});
+    level = rand32() & 32'h0007_FFFF;
+    held_wr(A_THRESH, level);
+    held_rd_expect(A_THRESH, level, {what, ": THRESH after a held write"});
+
+    // coefficient window
+    start = {3'(rand_below(banks)), 9'(rand32())};
+    next = {start[11:9], start[8:0] + 9'd1};
+    low_word = rand32();
+    high_word = rand32();
+    wr(A_COEF_ADDR, 32'(start));
+    held_wr(A_COEF_LO, low_word);
+    held_wr(A_COEF_HI, high_word);
+    held_rd_expect(A_COEF_ADDR, 32'(next), {what, ": COEF_ADDR after a held write of COEF_DATA_HI"});
+    wr(A_COEF_ADDR, 32'(start));
+    held_rd_expect(A_COEF_LO, low_word, {what, ": COEF_DATA_LO"});
+    held_rd_expect(A_COEF_HI, high_word, {what, ": COEF_DATA_HI"});
+    rd_expect(A_COEF_ADDR, 32'(next), {what, ": COEF_ADDR after a held read of COEF_DATA_HI"});
+
+    // a second acknowledge of a held request comes without an access
+    rd(A_STATUS, value);
+    if (value[S_PORT_ABORT] === 1'b1) begin
+      fail($sformatf("%s: PORT_ABORT set after the held accesses, a held request was acknowledged twice", what));
+      clear_abort(what);
+    end else if (value !== 32'h0)
+      fail($sformatf("%s: STATUS reads %h after the held accesses, expected 0", what, value));
+  endtask
+
+  task automatic run_held();
+    int low;
+    int high;
+    int lengths;
+    held = 0;
+    held_faults = 0;
+    for (int h = HOLD_MIN; h <= HOLD_MAX; h++) holds_seen[h] = 0;
+    for (int n = 0; n < trials; n++) held_trial(n);
+    low = HOLD_MAX + 1;
+    high = 0;
+    lengths = 0;
+    for (int h = HOLD_MIN; h <= HOLD_MAX; h++)
+      if (holds_seen[h] > 0) begin
+        if (h < low) low = h;
+        high = h;
+        lengths++;
+      end
+    note($sformatf("held_request: %0d trials, %0d held accesses, holds of %0d to %0d reg_clk cycles, %0d of %0d lengths met",
+                   trials, held, low, high, lengths, HOLD_MAX - HOLD_MIN + 1));
+    if (held_faults > 0)
+      fail($sformatf("held_request: acknowledge not held in %0d of %0d held accesses", held_faults, held));
+  endtask
+
   // ------------------------------------------------------------------------
   //  Main
   // ------------------------------------------------------------------------
@@ -728,7 +866,8 @@ module snipefly_abort_tb;
     else if (test_name == "both_clear") begin
       run_later(1'b1, 1'b1, "");
       run_later(1'b0, 1'b1, "");
-    end else fail($sformatf("unknown test %s", test_name));
+    end else if (test_name == "held_request") run_held();
+    else fail($sformatf("unknown test %s", test_name));
     rd_expect(A_ID, id_value, "ID at the end");
     finish_bench();
   end
