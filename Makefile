@@ -44,10 +44,10 @@ SIGNOFF_JOBS ?= 12
 # Release 1.3's sign-off configuration, and release 1.2's
 SIGNOFF_CFG_1_2 := signoff/snipefly_1_2.toml
 
-# Lock, design files, the testbench, coverage and mutants on release 1.3's
+# Lock, design files, the testbench, coverage and mutants on release 1.4's
 # RTL with the locked testbench, with the mutant check's default and second
-# draw, and the same on release 1.2's RTL
-.PHONY: signoff-bench-1.3 signoff-bench-1.2 signoff-bench-seed2-1.2
+# draw, and the same on releases 1.3 and 1.2
+.PHONY: signoff-bench-1.3 signoff-bench-seed2-1.3 signoff-bench-1.2 signoff-bench-seed2-1.2
 signoff-bench: release-1.2-sources
 	signoff run $(SIGNOFF_CFG_1_4) --only lock,design,bench,coverage,mutants -j 4 --out $(SIGNOFF_OUT)/bench_1_4
 
@@ -55,6 +55,9 @@ signoff-bench-1.3: release-1.2-sources
 	signoff run $(SIGNOFF_CFG) --only lock,design,bench,coverage,mutants -j 4 --out $(SIGNOFF_OUT)/bench_1_3
 
 signoff-bench-seed2: release-1.2-sources
+	signoff run $(SIGNOFF_CFG_1_4) --only lock,design,bench,coverage,mutants --seed 2 -j 4 --out $(SIGNOFF_OUT)/bench_seed2_1_4
+
+signoff-bench-seed2-1.3: release-1.2-sources
 	signoff run $(SIGNOFF_CFG) --only lock,design,bench,coverage,mutants --seed 2 -j 4 --out $(SIGNOFF_OUT)/bench_seed2_1_3
 
 signoff-bench-1.2: release-1.2-sources

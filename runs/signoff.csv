@@ -59,3 +59,23 @@ snipefly-1.3.1,setup_slack_ns,0.380438
 snipefly-1.3.1,synth_cells,93877
 snipefly-1.3.1,timed_endpoints,52822
 snipefly-1.3.1,wire_length_um,7.68271e+06
+snipefly-1.4,bench_coef_busy_pct,100
+snipefly-1.4,bench_drain_cycles,2955
+snipefly-1.4,bench_groups,4
+snipefly-1.4,bench_panel_err_lsb,0
+snipefly-1.4,bench_workload_from_ns,412953
+snipefly-1.4,bench_workload_to_ns,524461
+snipefly-1.4,cell_area_um2,1.73271e+06
+snipefly-1.4,core_area_um2,6.0154e+06
+snipefly-1.4,die_area_um2,6.31605e+06
+snipefly-1.4,drain_over_decode_cycles,75
+snipefly-1.4,excepted_endpoints,366
+snipefly-1.4,exceptions,15
+snipefly-1.4,hold_slack_ns,0.079642
+snipefly-1.4,max_delays_ns,7.692
+snipefly-1.4,period_ns,7.692
+snipefly-1.4,power_mw,148.606
+snipefly-1.4,setup_slack_ns,0.322721
+snipefly-1.4,synth_cells,94301
+snipefly-1.4,timed_endpoints,52708
+snipefly-1.4,wire_length_um,7.80181e+06
