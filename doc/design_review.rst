@@ -438,9 +438,10 @@ severity, the fix and the run or test that covers it, as in section 2.
      - high
      - ``make full-drc`` runs all nine parts in one run. It ran on
        release 1.3's GDS while release 1.3.1 was laid out, since a run
-       takes about four and a half hours, and runs on release 1.3.1's GDS
-       next.
-     - Run R31 (release 1.3); release 1.3.1's run is listed as open.
+       takes about four and a half hours. The run on release 1.3.1's GDS
+       was stopped with seven parts clean when release 1.4 replaced it.
+     - Runs R31 (release 1.3), R40 (release 1.3.1) and R44 (release
+       1.4).
    * - R131-03
      - The README's picture was release 1.1's, though a commit said that it
        was release 1.3's.

@@ -12,11 +12,13 @@ Snipefly-TDEC integration notes
 
 The block is a flat IHP SG13G2 hard macro of 2,631.36 x 2,400.3 um. It is
 handed over as the views below, all built by ``make views`` from a clean
-checkout, into ``build/flow/views_1_3_1/`` for release 1.3.1 (section
-11), into ``build/flow/views_1_3/`` for release 1.3 with ``RELEASE=1.3``
-(section 10) and into ``build/flow/views/`` for release 1.2 with
-``RELEASE=1.2``. Sections
-1 to 9 give release 1.2's figures. Every figure in these notes names the
+checkout, into ``build/flow/views_1_4/`` for release 1.4 (section 12),
+into ``build/flow/views_1_3_1/`` for release 1.3.1 with ``RELEASE=1.3.1``
+(section 11), into ``build/flow/views_1_3/`` for release 1.3 with
+``RELEASE=1.3`` (section 10) and into ``build/flow/views/`` for release
+1.2 with ``RELEASE=1.2``. Sections 1 to 9 give release 1.2's figures, and
+the behaviour at the ports of release 1.4, which sections 5, 8 and 12.2
+describe. Every figure in these notes names the
 run that gave it. Release 1.1 is release 1.0's layout (runs R11 and R12)
 after the functional ECO of run R17, release 1.2 is release 1.1's layout
 after the metal-only ECO of run R22, and the views are those of release
@@ -588,8 +590,9 @@ against ``release/1.2/snipefly.lef`` and ``release/1.2/dropin_reference.txt``).
 * The supply grid from Metal1 to TopMetal1, and the 102 TopMetal1 pin
   shapes of each rail on which the chip's feed points land, so section 3.1
   holds unchanged.
-* The port budgets of section 4.1, the resets, the feed-through and the
-  firmware rules of sections 5, 6 and 8.
+* The port budgets of section 4.1, the feed-through of section 6, and
+  release 1.2's resets and firmware rules, which release 1.4 changes
+  (section 12.2).
 
 The abstract's cover obstructions are the same, and the antenna figures
 of 425 of its 430 pins differ, since the wires inside changed. The chip's
@@ -811,4 +814,167 @@ c76      60.2     780.2    bank capture, 1
 c77      2,360.2  1,600.2  bank capture, 7
 c78      2,340.2  1,140.2  group 2
 c79      2,360.2  780.2    bank capture, 4
+=======  =======  =======  ===================
+
+12. Release 1.4
+===============
+
+Release 1.4 replaces release 1.3.1 at the chip. Its RTL mends the register
+port's report of an aborted access and the way each reset reaches the
+registers (specification, section 13), and it is a new layout of that RTL
+by release 1.3.1's flow. Its register map and ``ID`` value are release
+1.3's, so software can't tell it apart by ``ID``. Its views are built by
+``make views`` into ``build/flow/views_1_4/``. Release 1.3.1's stay in
+``build/flow/views_1_3_1/`` when built with ``RELEASE=1.3.1``.
+
+12.1 What stays
+---------------
+
+The outline, the pins, the eleven SRAMs and the supply grid are release
+1.2's, and ``make check-dropin`` holds release 1.4's abstract and DEF to
+them. The feed points of section 3.1 and the port budgets hold unchanged.
+The antenna figures of the abstract's pins differ from release 1.3.1's,
+so the chip's antenna check must read release 1.4's abstract.
+
+12.2 What changes
+-----------------
+
+The behaviour at the ports changes as below, each given in full in the
+block interface.
+
+* Each reset acts on the block's registers from the second edge of their
+  clock after the input falls, and only ``afe_ready``, ``dlt_valid``,
+  ``ft_out_valid``, ``rp_ack`` and ``rp_irq`` go low at once (section 5).
+  The chip's reset must therefore stay low for at least four ``reg_clk``
+  periods, as before, and a pulse below that length is not allowed.
+* A register access takes two ``reg_clk`` cycles more, since the port
+  passes a request to the ``clk`` domain two edges after it takes it. The
+  bound of 40 ``reg_clk`` cycles holds.
+* ``STATUS.PORT_ABORT`` is set by the access after an abort even when that
+  access writes 1 to it, and a pending report survives a reset of the port
+  alone. Firmware that clears ``STATUS`` with all ones as the first access
+  after a reset still sees the abort (section 8).
+
+The figures below change against release 1.3.1, and the chip must take
+them from release 1.4's views.
+
+=================================  =====================  =====================
+Item                               Release 1.3.1          Release 1.4
+=================================  =====================  =====================
+``clk`` latency, slow, sign-off    1.740 ns               1.731 ns
+``clk`` skew, slow, sign-off       0.234 ns               0.169 ns
+``clk`` insertion, own report      1.935 ns               1.896 ns
+Power, decode window, typical      148.7 mW               148.6 mW
+Power, whole workload run          47.1 mW                42.6 mW
+Spare cells                        1,106 in 79 clusters   1,134 in 81 clusters
+Scan chains 0 to 6                 1,664 to 1,672 flops   1,664 to 1,672 flops
+Scan chain 7 (``reg_clk``)         96 flops               98 flops
+=================================  =====================  =====================
+
+The own clock report on the extracted layout gives the figures below
+(run R43). The sign-off figures are those of run R42.
+
+===========  ======  =======================  =========  ========
+Clock        Corner  Min / mean / max (ns)    Skew (ns)  Levels
+===========  ======  =======================  =========  ========
+``clk``      slow    1.730 / 1.820 / 1.896    0.165      13
+``clk``      fast    0.759 / 0.803 / 0.874    0.115      13
+``reg_clk``  slow    0.495 / 0.502 / 0.506    0.011      6
+===========  ======  =======================  =========  ========
+
+Each SRAM clock pin leads its capture flops by 0.434 to 0.513 ns at the
+slow corner, inside the block.
+
+12.3 Spare cells
+----------------
+
+Release 1.4 carries 81 clusters of release 1.1's mix, 1,134 cells, placed
+and scanned as release 1.3.1's are (section 11.3). The table below gives
+each cluster's centre and the unit whose logic lies nearest, as ``make
+spares-table`` writes it from the clock stage's report.
+
+=======  =======  =======  ===================
+Cluster  x (um)   y (um)   Unit
+=======  =======  =======  ===================
+c01      1,160.2  1,340.2  group 0
+c02      1,260.2  1,880.2  group 1
+c03      1,840.2  1,200.2  group 2
+c04      1,840.2  1,980.2  group 3
+c05      280.2    1,200.2  register port
+c06      780.2    520.2    register file
+c07      1,100.2  300.2    sequencer
+c08      1,320.2  180.2    spine
+c09      1,320.2  460.2    spine
+c10      1,320.2  760.2    spine
+c11      1,320.2  1,060.2  spine
+c12      1,320.2  1,340.2  spine
+c13      1,320.2  1,640.2  spine
+c14      1,320.2  2,220.2  spine
+c15      320.2    2,080.2  delta
+c16      2,340.2  340.2    measurement buffer
+c17      2,360.2  1,580.2  bank capture, 6
+c18      280.2    800.2    bank capture, 1
+c19      2,360.2  800.2    bank capture, 5
+c20      2,380.2  2,320.2  none named
+c21      2,360.2  1,040.2  group 2
+c22      2,340.2  1,840.2  group 3
+c23      1,760.2  400.2    measurement buffer
+c24      840.2    2,100.2  delta
+c25      860.2    1,120.2  group 0
+c26      1,660.2  1,480.2  group 2
+c27      940.2    1,720.2  group 0
+c28      2,340.2  1,340.2  group 2
+c29      780.2    240.2    register file
+c30      300.2    1,840.2  delta
+c31      1,720.2  920.2    group 2
+c32      1,900.2  2,260.2  group 3
+c33      620.2    1,260.2  register file
+c34      2,060.2  440.2    none named
+c35      1,620.2  280.2    measurement buffer
+c36      2,400.2  500.2    measurement buffer
+c37      2,340.2  2,040.2  group 3
+c38      1,800.2  1,720.2  group 3
+c39      280.2    520.2    register file
+c40      1,020.2  2,160.2  delta
+c41      840.2    1,480.2  coefficient store
+c42      1,820.2  780.2    group 2
+c43      300.2    1,040.2  register port
+c44      580.2    2,000.2  delta
+c45      1,100.2  840.2    register file
+c46      280.2    1,320.2  register port
+c47      1,560.2  1,980.2  group 1
+c48      660.2    800.2    bank capture, 1
+c49      1,480.2  640.2    measurement buffer
+c50      420.2    360.2    register file
+c51      1,760.2  220.2    measurement buffer
+c52      2,360.2  240.2    raw bank capture, 1
+c53      60.2     2,000.2  delta
+c54      480.2    1,600.2  bank capture, 3
+c55      1,540.2  2,200.2  group 1
+c56      1,900.2  1,600.2  bank capture, 7
+c57      2,340.2  1,940.2  group 3
+c58      2,340.2  2,140.2  group 3
+c59      2,000.2  1,180.2  group 2
+c60      1,460.2  1,160.2  group 0
+c61      920.2    2,340.2  none named
+c62      60.2     240.2    raw bank capture, 0
+c63      1,360.2  120.2    feed-through
+c64      2,060.2  2,060.2  group 2
+c65      560.2    1,860.2  delta
+c66      2,460.2  1,160.2  group 2
+c67      280.2    1,120.2  register port
+c68      920.2    60.2     raw writer
+c69      960.2    600.2    register file
+c70      1,880.2  780.2    bank capture, 4
+c71      960.2    1,480.2  group 0
+c72      2,340.2  2,240.2  none named
+c73      1,320.2  1,700.2  group 1
+c74      280.2    1,220.2  register port
+c75      1,900.2  2,340.2  group 3
+c76      440.2    1,040.2  coefficient store
+c77      60.2     1,580.2  bank capture, 2
+c78      1,760.2  1,840.2  group 3
+c79      2,360.2  1,600.2  bank capture, 7
+c80      60.2     780.2    bank capture, 0
+c81      2,360.2  780.2    bank capture, 4
 =======  =======  =======  ===================
