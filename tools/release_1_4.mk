@@ -41,9 +41,9 @@ $(R14_SYNTH_DIR)/reference.v: $(STAMP_DIR)/r14_reference.sum
 
 # The synthesized netlist against the RTL with the synthesis stages as
 # hints, and the final netlist in functional mode as for the other releases
-R14_EQUIV_SYNTH_DIR = $(R14_BUILD)/equiv_synth
+R14_EQUIV_SYNTH_DIR = $(FLOW_BUILD)/release_1_4/equiv_synth
 R14_EQUIV_FINAL_DIR = $(FLOW_BUILD)/equiv_1_4
-R14_FINAL_NETLIST   = $(R14_BUILD)/snipefly.v
+R14_FINAL_NETLIST   = $(FLOW_BUILD)/release_1_4/snipefly.v
 
 .PHONY: equiv-synth-1.4 equiv-1.4
 equiv-synth-1.4: $(R14_SYNTH_NETLIST) $(R14_SYNTH_DIR)/reference.v
