@@ -56,6 +56,11 @@ R36    r36_clock_tree_1_3_1.rst         clock tree  +0.380     0         +0.084 
 R37    r37_buffer_invariant.rst         formal      n/a        n/a       n/a        n/a       n/a     n/a
 R38    r38_record_1_3_1.rst             sign-off    +0.380     0         +0.084     0 / 0     0       1,717,957
 R39    r39_release_1_3_1.rst            release     +0.380     0         +0.084     0 / 0     0       1,717,957
+R40    r40_full_drc_1_3_1.rst           extra DRC   n/a        n/a       n/a        n/a       0 7/9   n/a
+R41    r41_layout_1_4.rst               routed      +0.448 f   0         +0.080 f   0 / 0     0       n/a
+R42    r42_record_1_4.rst               sign-off    +0.323     0         +0.080     0 / 0     0       1,732,712
+R43    r43_release_1_4.rst              release     +0.323     0         +0.080     0 / 0     0       1,732,712
+R44    r44_full_drc_1_4.rst             extra DRC   n/a        n/a       n/a        n/a       0 8/9   n/a
 =====  ===============================  ==========  =========  ========  =========  ========  ======  ===============
 
 Routed figures are those of the sign-off command's timing and layout
@@ -94,7 +99,12 @@ release 1.3.1, a new layout of release 1.3's synthesis with spare cells,
 and the figures of its last trial, which R38 records and R39 builds and
 signs off from a clean checkout. R37 proves the buffer gate invariant and
 release 1.3's RTL equal to release 1.2's. The locked testbench's runs, mutants
-and coverage on release 1.3 are recorded in ``v03_bench_1_3.rst``.
+and coverage on release 1.3 are recorded in ``v03_bench_1_3.rst``. R40
+runs the extra rules on release 1.3.1's GDS and was stopped for R44, the
+same on release 1.4's. R41 gives the layout trials of release 1.4, with
+the flow's own figures (f) of its last trial, which R42 records and R43
+builds and signs off from a clean checkout. The testbenches, mutants and
+coverage on release 1.4 are recorded in ``v04_bench_1_4.rst``.
 
 The testbench, coverage and mutant runs are recorded apart, in
 ``v01_bench_and_mutants.rst`` and, for release 1.2's bench with both draws
