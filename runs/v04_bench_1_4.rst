@@ -12,9 +12,11 @@ V04: the testbenches, mutants and coverage on release 1.4
 
 Release 1.4's RTL was judged by release 1.2's testbench, which is locked,
 with its twelve runs and their plusargs unchanged
-(``release/1.4/design.json``). Every run passed in the simulator at G = 4,
-3 and 2 (``make bench-1.4``, ``bench-groups-1.4``, ``bench-random-1.4``,
-``xcheck-1.4``), the collision bench passed on it, and the sign-off
+(``release/1.4/design.json``). Every run passed in the simulator at G = 4
+(``make bench-1.4``) and at G = 3 and 2 (``tools/run_bench.sh -g``, all
+twelve runs; ``make bench-groups-1.4`` runs five of them in CI), the
+random-start and four-state runs and the collision bench passed on it
+(``make bench-random-1.4``, ``xcheck-1.4``, ``bench-collide``), and the sign-off
 command's bench, coverage and mutant checks passed in the record run R42
 (default draw) and in ``make signoff-bench-seed2`` (second draw,
 ``build/signoff/bench_seed2_1_4``). The figures are listed below beside
