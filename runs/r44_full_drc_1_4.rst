@@ -38,7 +38,7 @@ extra5     M1.c to M5Fil.d, Slt.*, V1.b1 to V4.c1,     12 min           0       
            TM1Fil.*, TM2Fil.* (90 rules)
 extra0     NW.a to LBE.f: wells, implants, seal ring,  189 min          0        172 min      0
            pads, MIM, resistors, bipolars (181 rules)
-extra4     LU.c, LU.c1                                 not finished     none     running       none
+extra4     LU.c, LU.c1                                 not finished     none     unfinished    none
 =========  ==========================================  ===============  =======  ===========  =======
 
 3. Result
@@ -46,5 +46,9 @@ extra4     LU.c, LU.c1                                 not finished     none    
 
 Eight of the nine parts finished with no marker: the main deck's 590
 rules and every extra rule but LU.c and LU.c1. The part of LU.c and LU.c1
-was still running when this record was written, so the command had not
-given its verdict.
+had run 290 minutes at 23:03, beside the other runs, when work had to
+stop, and the run ends with it, so the command gave no verdict and the two
+rules have no result on release 1.4. On release 1.2's GDS that part took
+254 minutes on its own, and on release 1.3's it did not finish in two
+runs (R31). The part's command, ``make full-drc``, must run again on
+release 1.4's GDS, for about five hours, best with the machine to itself.

@@ -101,7 +101,7 @@ signs off from a clean checkout. R37 proves the buffer gate invariant and
 release 1.3's RTL equal to release 1.2's. The locked testbench's runs, mutants
 and coverage on release 1.3 are recorded in ``v03_bench_1_3.rst``. R40
 runs the extra rules on release 1.3.1's GDS and was stopped for R44, the
-same on release 1.4's. R41 gives the layout trials of release 1.4, with
+same on release 1.4's, whose LU.c part did not finish. R41 gives the layout trials of release 1.4, with
 the flow's own figures (f) of its last trial, which R42 records and R43
 builds and signs off from a clean checkout. The testbenches, mutants and
 coverage on release 1.4 are recorded in ``v04_bench_1_4.rst``.
