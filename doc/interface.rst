@@ -299,7 +299,7 @@ output is shifted, one edge before ``SCAN_COUNT`` counts it.
 ``STATUS.RAWn_BUSY`` is 1 from the ``clk`` edge after the one that transfers
 the header claiming bank n until the bank is freed.
 
-``ID.REVISION`` reads 2 in releases 1.2 and 1.3 and 1 in release 1.1;
+``ID.REVISION`` reads 2 in releases 1.2 to 1.4 and 1 in release 1.1;
 release 1.0 lists no such field and reads 0 there. Release 1.3 changes only
 the layout and the clocking inside the block, so firmware cannot tell it
 from release 1.2 and needs not. ``STATUS.CLIPPED`` is set, and

@@ -621,6 +621,9 @@ Release  Change                                                      Reason
                                                                      interrupt, made in the metal layers alone
 1.3      23 clock gates on registers that load through an enable     power: 66.5 mW of the 82.6 mW is clock network
          (section 11), with function, registers and ``ID`` as 1.2's  (runs R26 and R29)
+1.4      the register port's report of an aborted access, and both   faults 1 to 4 of section 13.1
+         edges of each reset through the domain's synchronizer
+         (section 13)
 =======  ==========================================================  ==================================================
 
 Release 1.0 keeps its own copy of the RTL in ``release/1.0/rtl``, from which
@@ -630,7 +633,10 @@ testbench are release 1.1's with ``eco/release_1_2.patch`` applied to a
 copy under ``build/``, and its layout is made from release 1.1's by a
 metal-only ECO (section 10). Release 1.3's RTL, in ``release/1.3/rtl``, is
 release 1.2's patched copy with the clock gates of section 11, and its
-layout is made anew from its own synthesis.
+layout is made anew from its own synthesis. Release 1.3.1 lays out that
+RTL unchanged (section 12). Release 1.4's RTL, in ``release/1.4/rtl``, is
+release 1.3's with the changes of section 13, and its layout is made anew
+from its own synthesis.
 
 The block is one flat level, so timing across a hierarchy of hardened
 partitions does not apply. Its timing is judged flat by the sign-off
